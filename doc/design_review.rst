@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan and the requirements
+alone. Each row is a failing case that was shown against the plan, with the fix
+that the specification now carries and the testbench run or flow check that
+covers it. Run names are the testbench's ``+test=`` arguments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The scaler sends current rows late or pauses. Motion compensation never
+       stalls, so up to eight prediction rows have nowhere to wait.
+     - high
+     - An 8-row compensated-row FIFO, window reads issued against its credits,
+       ``cur_ready`` driven from it.
+     - ``late_cur``, ``stalls``
+   * - 2
+     - ``filt_ready`` is low for 20 to 40 cycles inside block k. Blocks k+1 and
+       k+2 finish their energy and overwrite the one weight register, so block k
+       is blended with another block's weight.
+     - high
+     - A weight stored with each blend-buffer slot and loaded when the blend of
+       that slot starts, with a bypass when nothing waits.
+     - ``filt_hold`` (blocks of alternating class)
+   * - 3
+     - At each row change the last block pair holds three slots and block 0 of
+       the next row needs three groups, so 64 beats arrive with no block running
+       (17.27 cycles a block on a 3,840-sample plane).
+     - high
+     - Only groups that hold picture columns are fetched, columns are clamped by
+       the aligner, slots rotate by the row's group count, and the fill follows
+       the last reader row by row.
+     - ``workload`` (``FIGURE block_cycles``), ``edges`` (range ends at both
+       picture edges, odd block count, partial last group)
+   * - 4
+     - At 8 lanes current rows accepted ahead of their prediction fill the skid
+       buffer, and the last row waits 3 to 4 cycles: about 19 cycles of latency
+       against 15.
+     - high
+     - ``cur_ready`` is high only when the row can enter the difference stage in
+       the next cycle. The difference, squarer and tree stay 16 wide at 8 lanes.
+     - ``workload`` (``FIGURE latency_cycles``)
+   * - 5
+     - A gated register with a reset value (weight table, counters) sees no edge
+       during a core reset, so a written weight survives the reset.
+     - high
+     - Each gate's enable flop is loaded with the next enable or the reset.
+     - ``resets`` (table written, core reset in mid-traffic, pass-through
+       checked), gate-level runs from random and all-ones starts
+   * - 6
+     - ``rst_n`` falls between edges while a transfer is under way, and the
+       ready flop clears only at the next edge, so a transfer completes into
+       logic in reset. ``reg_ack`` stays up to 5 ns after ``cfg_rst_n`` falls.
+     - high
+     - Every ready, valid and acknowledge output is ANDed with its domain's
+       reset.
+     - ``resets`` (assertion that no such output is high in reset)
+   * - 7
+     - Reserved M7 tracks are 0.192 um apart and a wide M7 wire needs 0.072 um
+       of spacing, so wide straps leave M5 alone for the wires over the window
+       SRAMs.
+     - medium
+     - Single-track M7 straps at a set pitch, V6 cuts at a set pitch, reserved
+       tracks blocked for the router and open in the LEF, IR drop fed at the
+       top's M8 crossings.
+     - Floorplan check in CI, ``signoff`` ir
+   * - 8
+     - The core is sized from the synthesized netlist and then every flop grows
+       in the scan swap, so placement starts near 56% instead of 53%.
+     - medium
+     - The core is sized with every flop counted at its scan flop's area.
+     - Floorplan check in CI (starting utilization)
+   * - 9
+     - The fill may overwrite a group once every admitted block has read it, but
+       a block whose descriptor is late is not admitted yet. Block 3 of a
+       3,840-sample row, arriving late with ``ix = -32``, needs group 0 after
+       group 4 has replaced it, and either reads wrong samples or hangs.
+     - high
+     - The fill counts blocks by position: group ``g`` waits for block
+       ``2g + 3`` (or the row's last block) whether or not its descriptor has
+       arrived.
+     - ``fetch`` (fetch running ahead, one descriptor held back for over 100
+       cycles, fetch started long before the first descriptor)
+   * - 10
+     - Admission checks only the first rows of a block. If the fetch fabric
+       pauses, a later window read takes the old group's samples with no error.
+     - high
+     - Every window read checks its own row in every slot that it uses.
+     - ``fetch`` (``fetch_valid`` dropped for 10 to 20 cycles inside groups)
+   * - 11
+     - With an asynchronously cleared reset synchronizer, ``cur_ready`` and the
+       other ready and valid outputs fall at any time after ``rst_n`` falls,
+       inside the setup window of a running neighbour, which may then lose a
+       row or go metastable. The bound on the arc does not fix its arrival.
+     - medium
+     - The synchronizers have no asynchronous clear, so reset is asserted on a
+       clock edge and the outputs are ordinary timed paths.
+     - ``signoff`` timing (the paths are clocked), ``resets``
+   * - 12
+     - A clock gate forced open by the reset passes one more edge after the
+       release, when the gated registers already see the reset gone, so all
+       weight entries load the write bus instead of 256.
+     - high
+     - Registers and output ANDs take the reset delayed by one flop, and only
+       the enable flops take the undelayed one.
+     - ``resets`` (pass-through after a core reset with a written table)
+   * - 13
+     - A register-port reset during a write clears the requester's address and
+       data while the core, which has already seen the request, still performs
+       the write, so another register is changed.
+     - high
+     - Address, write flag and data are captured in flops without reset when the
+       request is taken and stay frozen until the access is over.
+     - ``resets`` (``cfg_rst_n`` in each cycle of a transfer, the register then
+       reads its old or its new value)
+   * - 14
+     - Widths and weights written for the next transcode reach an unknown number
+       of blocks still in flight, so their output cannot match the model.
+     - medium
+     - ``STATUS.busy`` shows blocks in flight. Widths and weights are written
+       only while it is low, and the next transcode's descriptors follow.
+     - ``regs`` (busy, and a weight write during traffic to an unused entry)

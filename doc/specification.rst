@@ -1,0 +1,265 @@
+Ivanhoe-MCTF specification
+==========================
+
+Ivanhoe-MCTF is the in-loop motion-compensated temporal filter of a set-top
+transcoding chip. For each 16 x 16 block of the current picture it forms a
+bilinear quarter-sample prediction from the previous filtered picture, measures
+how well the prediction matches, looks up a blend weight from that energy and
+the block's quantizer, and blends the current block toward the prediction. The
+filtered block becomes the re-encoder's reference for the next picture, so the
+output is bit-exact with the reference model (``model/mctf.py``). The chip
+has one instance, shared by all of its transcodes.
+
+The block is hardened flat as one ASAP7 macro, ``mctf``, with a core clock
+``clk`` of 1.0625 GHz (0.941 ns) at the slow corner (SS, 0.63 V, 100 C) and a
+register-port clock ``cfg_clk`` of 200 MHz. It holds ten SRAM macros and about
+52,000 standard cells. There is one level, so no timing has to be budgeted
+across a hierarchy: every path is timed flat in one database.
+
+What is seen at the ports and registers, the filter function, the descriptor,
+the fetch stream, the resets and the order of requests that meet are in the
+Ivanhoe-MCTF interface document. This page explains how the block is built.
+
+Data flow
+---------
+
+Data moves from west to east. A descriptor enters the 4-deep descriptor queue
+(``mctf_desc``). The fetch fabric fills the window (``mctf_window``) from the
+north with the reference rows of the current block row. When a block is
+admitted, motion compensation (``mctf_mc``) reads 17 window rows, one a cycle,
+and turns them into 16 prediction rows, which wait in the compensated-row FIFO.
+Each current row is accepted only when its prediction row is at the FIFO head,
+and the pair moves into the energy unit (``mctf_energy``) and, in the same
+cycle, into the blend buffer (``mctf_blend_buffer``). After the sixteenth row the
+energy unit has the block's sum of squared differences, the strength unit
+(``mctf_strength``) turns it into a weight, and the blend unit (``mctf_blend``)
+reads the block back from the blend buffer and writes filtered rows to the east
+port. One statistics record per block goes into a bank of ``mctf_stats`` and
+streams out, a block row at a time. The register port (``mctf_regs``) runs on
+``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Macros
+     - Job
+   * - ``mctf_desc``
+     -
+     - Descriptor queue, admission, block information for later stages
+   * - ``mctf_window``
+     - 4 x fakeregfile_128x64
+     - Window storage, fill rule, read rule, framing check
+   * - ``mctf_mc``
+     -
+     - Aligner with column clamping, horizontal and vertical lanes,
+       compensated-row FIFO, current-row port
+   * - ``mctf_energy``
+     -
+     - Differences, squarers, adder tree, block sum, energy class
+   * - ``mctf_strength``
+     -
+     - 64 x 9-bit weight table in flops, lookup
+   * - ``mctf_blend_buffer``
+     - 4 x fakeregfile_64x64
+     - Four block slots of current and predicted rows, one weight per slot
+   * - ``mctf_blend``
+     -
+     - Blend lanes, output FIFO, filtered-row port
+   * - ``mctf_stats``
+     - 2 x fakeram7_256x32
+     - Record banks, statistics port
+   * - ``mctf_regs``
+     -
+     - Register port, crossing to the core, widths, status
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``mctf_sram_*``,
+``mctf_clock_gate``, ``mctf_sync``, ``mctf_reset_sync``). The kit ships no usable
+Verilog for the three macro types, so ``macros/`` holds our own behavioural
+models with the pins of the kit's LEF.
+
+Lanes
+-----
+
+``LANES`` in ``mctf_pkg`` sets the number of motion-compensation and blend lanes.
+We plan 16 and accept 8. At 16 lanes a block takes 17 cycles, one window row a
+cycle. At 8 lanes each row is read once and processed in two halves, so a block
+takes 34 cycles. The chip's peak load is eight 4Kp60 4:2:0 streams, which is
+``8 x 60 x 3840 x 2160 x 1.5 / 256 = 23.3 M`` blocks a second. At 8 lanes the
+block manages ``1.0625 GHz / 34 = 31.3 M`` blocks a second, so even the smaller
+count covers the peak with a third to spare. The difference, squarer and adder tree stay 16
+wide at both counts, so the latency budget holds at 8 lanes too.
+
+Window
+------
+
+The window holds a 32-row by 128-sample piece of the previous filtered picture in
+four column groups (slots) of 32 samples. Group ``g`` of a block row is picture
+columns ``32 g`` to ``32 g + 31``. SRAM ``k`` holds samples ``8k`` to ``8k + 7``
+of each group row at address ``{slot, row}``, so one fetch beat writes one word
+into each SRAM, and any four consecutive 8-sample words of a row come from four
+different SRAMs.
+
+Block ``bx`` needs columns ``16 bx + ix`` to ``16 bx + ix + 16``. With ``ix`` in
+-32..31 these always lie in groups ``(bx >> 1) - 1`` to ``(bx >> 1) + 1``, clamped
+to the picture, so three slots are read while the fourth fills. Group ``g`` is
+therefore read by blocks ``2g - 2`` to ``2g + 3`` only.
+
+Slots rotate. Group ``g`` of a block row goes to slot ``(base + g) mod 4``. The
+first block row after reset has ``base = 0``, and each block row's base is the
+previous one's plus its group count, modulo 4. The rotation puts group 0 of the
+next block row into the slot of the oldest group of the current one, so the row
+change needs no gap for any width.
+
+Each slot keeps a tag for the group being filled (valid for rows below the fill
+pointer), a tag for the group it replaces (valid for rows at or above the
+pointer), and the fill pointer. A tag holds the group number and the block-row
+parity.
+
+**Fill rule.** A fetch beat for row ``p`` of a slot is written only when every
+block that can still read the old group's row ``p`` has read it. Blocks are
+counted by position, not by descriptor. The last block of a row that can read
+group ``g`` is block ``2g + 3``, or the last block of the row if that comes
+first. So the beat waits until the reader (the block being read, or the next
+block expected) is past block ``2g + 3``, or is that block or the row's last
+block and has passed row ``p`` or does not read group ``g``. A block whose
+descriptor has not arrived yet therefore keeps its groups, which settles the case
+of a late descriptor after block 2 of a 3,840-sample row (group 4 would otherwise
+overwrite group 0, which block 3 may need). After the last block of a block row
+has been read, the tags of that row are dropped.
+
+**Read rule.** Every window read checks that its row is filled, in each slot that
+it uses, by a beat written in an earlier cycle. It is not enough to check the
+first rows at admission: if the fetch fabric pauses while a block is being read,
+the reads wait instead of taking the old group's samples.
+
+**Timing of the fill.** The fill of group ``G + 2`` follows block ``2G - 1`` row
+by row and then runs during blocks ``2G`` and ``2G + 1``, 32 beats in 34 cycles at
+16 lanes. The fetch port must therefore run at 32 beats per 34 cycles, and the
+sustained testbench run feeds it without gaps. At a row change with an even
+block count the next row's groups 0 and 1 fill during the last four blocks. With
+an odd block count, group 1 of the next row follows the second to last block, so
+the last block and the next row's block 0 overlap with that fill row by row and
+no gap appears when the fetch fabric keeps up.
+
+Motion compensation
+-------------------
+
+At admission the block's clamped start column, word base and the 17 sample
+selects are computed once. Each read then takes up to three consecutive words,
+and a 24-to-1 multiplexer per sample picks the 17 samples, which already holds
+the edge extension at both picture edges. The horizontal lanes form
+``(4 - fx) A(j) + fx A(j + 1)`` and the vertical lanes combine that with the
+previous row's value. The first of the 17 reads only primes the vertical lanes.
+
+Prediction rows enter an 8-row FIFO, and a read that will produce a row is issued
+only against a free FIFO entry. ``cur_ready`` is high only when the prediction
+row for the next current row will be at the FIFO head in the next cycle, so an
+accepted current row never waits and a late current row never stalls the
+prediction. The FIFO lets the prediction run up to eight rows ahead of late
+current rows.
+
+Energy, strength and blend
+--------------------------
+
+The energy unit registers the 16 differences, squares them in two stages, adds
+the squares in a balanced tree of two stages and accumulates the block sum. The
+class follows the block's last row by one cycle and the weight by one more. The
+weight is stored with the block's blend-buffer slot, so a block that waits
+(``filt_ready`` low, or an earlier block still blending) is later blended with
+its own weight. When nothing waits, the blend unit reads row 0 in the same cycle
+as the lookup and takes the weight through a bypass. The weight is copied to one
+register per group of four lanes to limit its fan-out.
+
+Each blend lane registers ``cur - mc``, then the product with the weight, then
+the rounded, shifted and clamped result. Rows enter an output FIFO whose credits
+the blend unit counts, so ``filt_ready`` reaches only the FIFO and its counter.
+
+Latency
+-------
+
+The budget counts cycles from the cycle in which the last current row is
+transferred to the first cycle in which the first filtered row is valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - 16 lanes
+     - 8 lanes
+   * - Input register and difference
+     - 2
+     - 2
+   * - Squarer (two stages)
+     - 2
+     - 2
+   * - Adder tree (two stages) and block sum
+     - 3
+     - 3
+   * - Class, lookup and weight register
+     - 2
+     - 2
+   * - Blend-buffer read (in parallel with the lookup)
+     - 0
+     - 0
+   * - Blend difference, product, round and clamp
+     - 3
+     - 3
+   * - Second half of the first filtered row
+     - 0
+     - 1
+   * - Output register
+     - 1
+     - 1
+   * - Total (limit 15)
+     - 13
+     - 14
+
+Clocks and resets
+-----------------
+
+``clk`` is the one fast clock. ``cfg_clk`` clocks only the register port's
+handshake and response flops. The register port crosses by a four-phase
+handshake: the request level is synchronized into the core by two flops, the
+core performs the access in one cycle, and the acknowledge level is synchronized
+back. Address, write flag and write data cross as held data, captured in
+``cfg_clk`` flops without reset when the request is taken and frozen until the
+access is over, so a register-port reset during an access cannot change what the
+core writes. Read data cross the same way in the other direction.
+
+Each reset enters its domain through two plain flops and one more delay flop.
+There is no flop with an asynchronous clear in the design, because no ASAP7 scan
+flop has one and because an asynchronous assertion would drop ``cur_ready`` or
+``filt_valid`` at an arbitrary time, inside the setup window of a neighbour that
+is not being reset. Ready, valid and acknowledge outputs pass through an AND with
+the delayed reset, so they fall and rise just after clock edges and are timed as
+ordinary paths. The clock-gate enable flops take the undelayed reset, so every
+gated register with a reset value sees one edge with its reset asserted. Without
+that, the gate would pass one edge after release while the register's own reset
+has already gone, and an entry of the weight table would load the write bus.
+
+Clock gating and test
+---------------------
+
+Every register of eight bits or more sits behind a ``mctf_clock_gate`` whose
+enable comes straight from a flop. Multiplier and squarer operands come from
+gated registers, so they hold still in idle cycles and lanes. The flow swaps the
+flops for scan flops and stitches eight chains by location. The reset and clock
+synchronizers stay off the chains, and a chain that passes from one clock to the
+other does so once, through a lockup latch.
+
+Floorplan
+---------
+
+The core is 1.5 times as wide as it is tall and starts at 53% utilization,
+counting the standard cells of the synthesized netlist with every flop at its
+scan flop's area, plus the macros. The window SRAMs stand against the north edge
+in the west half as two facing pairs, with the fetch pins above them. The
+blend-buffer SRAMs stand against the north edge in the east half, and the
+statistics SRAMs against the south edge near the east corner. Current rows and
+descriptors enter in the middle of the west edge, filtered rows and records
+leave on the east edge, and the register port, clocks, resets and scan ports are
+on the south edge. Signals route on M2 to M7. The top keeps every third M7 track
+for its own buses, so those tracks carry nothing of ours.
