@@ -172,8 +172,10 @@ beyond ``W`` in the last group may hold any value; the block never uses them.
 other beat.
 
 Block rows are fetched in the same order as their descriptors are sent. The
-fabric may send beats at any rate and may run ahead of the descriptors; the
-block holds ``fetch_ready`` low until it can store a beat.
+fabric may send beats at any rate and may run ahead of the descriptors, even
+before the width register of their plane is written, because the width is used
+only when the first block of the row is admitted. The block holds
+``fetch_ready`` low until it can store a beat.
 
 A beat is checked against the width register of its block row's plane. If
 ``fetch_last`` comes on a beat other than the last of group ``NG - 1``, the
@@ -294,8 +296,9 @@ writes.
 Order where requests meet
 -------------------------
 
-- Width and weight writes take effect in the core cycle in which the access is
-  performed. A table lookup in that same cycle reads the old entry. Which blocks
+- A width write takes effect at the end of the core cycle in which the access is
+  performed, and a weight write one cycle later. A table lookup before then reads
+  the old entry. Which blocks
   in flight see a new width or weight is not defined, so software writes widths
   and weights only while ``STATUS.busy`` is low, and sends the next descriptors
   after the acknowledge. The testbench checks bit-exact output only under that

@@ -134,6 +134,14 @@ it uses, by a beat written in an earlier cycle. It is not enough to check the
 first rows at admission: if the fetch fabric pauses while a block is being read,
 the reads wait instead of taking the old group's samples.
 
+**Start rule.** A block's first read also waits until group ``(bx >> 1) + 1``
+of its row is complete, or the fill has moved on to the next block row. Without
+it the first blocks of a stream start as soon as their first rows are in, then
+wait on the fill row by row, and a 3,840-sample row takes 17.04 cycles a block
+instead of 17. In steady state the rule never waits. Motion compensation keeps
+two parameter sets and takes the next block two reads before the current one
+ends, so blocks follow each other with no gap.
+
 **Timing of the fill.** The fill of group ``G + 2`` follows block ``2G - 1`` row
 by row and then runs during blocks ``2G`` and ``2G + 1``, 32 beats in 34 cycles at
 16 lanes. The fetch port must therefore run at 32 beats per 34 cycles, and the
@@ -166,11 +174,14 @@ Energy, strength and blend
 The energy unit registers the 16 differences, squares them in two stages, adds
 the squares in a balanced tree of two stages and accumulates the block sum. The
 class follows the block's last row by one cycle and the weight by one more. The
-weight is stored with the block's blend-buffer slot, so a block that waits
-(``filt_ready`` low, or an earlier block still blending) is later blended with
-its own weight. When nothing waits, the blend unit reads row 0 in the same cycle
-as the lookup and takes the weight through a bypass. The weight is copied to one
-register per group of four lanes to limit its fan-out.
+weight is stored with the block's blend-buffer slot, and the blend lanes load it
+from there on the edge that registers the difference of the block's row 0. A
+block that waits (``filt_ready`` low, or an earlier block still blending) is
+therefore blended with its own weight, and a block that starts right behind
+another cannot change the weight that the other block's last row still needs.
+The blend unit reads row 0 in the cycle of the lookup, so no cycle is lost. The
+lane copies of the weight are split into one register per group of four lanes
+to limit the fan-out.
 
 Each blend lane registers ``cur - mc``, then the product with the weight, then
 the rounded, shifted and clamped result. Rows enter an output FIFO whose credits

@@ -257,13 +257,14 @@ def classes_case():
 
 def edges_case():
     rng = random.Random(5005)
-    planes = [(2, 720), (3, 48)]
-    height, rows = 32, 2
+    # Plane 1 at 512 puts every low bit into the last block's index.
+    planes = [(2, 720, 2), (3, 48, 2), (1, 512, 1)]
+    height = 32
 
     pictures, writes = {}, []
     descriptors, current = [], []
     slot = 0
-    for plane, width in planes:
+    for plane, width, rows in planes:
         # Mid-grey at both picture edges, so a wrongly clamped column shows.
         ref = natural_picture(rng, width, height, phase=200)
         motions = random_motions(rng, 1)
@@ -293,8 +294,9 @@ DESCRIPTIONS = {
                      "so every block passes through with weight 256.",
     "classes": "Plane 0, width 128, two block rows whose blocks cycle through "
                "classes 0, 6, 1 and 7, with different weights for every class.",
-    "edges": "Planes 2 (width 720) and 3 (width 48), two block rows each, with the "
-             "corner values of mv_x and mv_y at both ends of every row.",
+    "edges": "Planes 2 (width 720) and 3 (width 48), two block rows each, then one "
+             "block row of plane 1 (width 512), with the corner values of mv_x and "
+             "mv_y at both ends of every row.",
 }
 
 

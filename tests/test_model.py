@@ -391,7 +391,7 @@ class CaseFilesTest(unittest.TestCase):
         self.assertTrue({-128, 127} <= last)
         self.assertTrue(set(make_cases.MV_X_CORNERS) <= {desc.mv_x for desc in descriptors})
         self.assertTrue(set(make_cases.MV_Y_CORNERS) <= {desc.mv_y for desc in descriptors})
-        self.assertEqual({desc.plane for desc in descriptors}, {2, 3})
+        self.assertEqual({desc.plane for desc in descriptors}, {1, 2, 3})
 
     def test_files_match_generator(self):
         for name, case in make_cases.build_cases().items():
