@@ -739,6 +739,7 @@ module mctf_tb;
     start_traffic(case_counts[1]);
     wait_traffic_done();
     stop_traffic();
+    reg_expect(REG_STATUS, 0, "STATUS after a clean case");
   endtask
 
   // resets at a random phase of their own clock
