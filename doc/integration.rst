@@ -1,0 +1,81 @@
+Ivanhoe-MCTF integration notes
+==============================
+
+``mctf`` is delivered as a flat hard macro with its GDS, LEF, Liberty models at
+the slow, typical and fast corners, the routed netlist, SPEF and the SDC files
+of both modes (``make views`` writes them into ``build/views``). This page lists
+what the top level must provide and what it can rely on.
+
+Outline and pins
+----------------
+
+The die is 1.5 times as wide as it is tall. Pins sit on the edges that face
+their neighbours:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 10 45
+
+   * - Ports
+     - Edge
+     - Layer
+     - Order
+   * - ``fetch_*``
+     - north
+     - M5
+     - above the window SRAMs, in bit order
+   * - ``cur_*``, ``desc_*``
+     - west
+     - M4
+     - middle of the edge, in bit order
+   * - ``filt_*``, ``stat_*``
+     - east
+     - M4
+     - in bit order
+   * - ``reg_*``, clocks, resets, scan
+     - south
+     - M5
+     - middle of the edge
+
+Routing and the reserved M7 tracks
+----------------------------------
+
+The block routes signals on M2 to M7. The top keeps every third M7 track,
+counted from the die's left edge on the M7 grid (pitch 0.064 um, so reserved
+tracks lie 0.192 um apart), for video-fabric buses that cross the block. The
+block places no wire, strap, pin or obstruction on those tracks, and the LEF
+leaves them open. M8 and M9 belong to the top.
+
+Power
+-----
+
+The supply pins are the block's M7 straps, single 0.032 um tracks on free M7
+tracks, VDD and VSS alternating. The top connects them from its M8 straps with
+vias at every crossing. The static IR-drop figure of the block is computed with
+the supply fed only at those crossings, at the M8 pitch that the ``[power]``
+sources of the sign-off configuration state, so a coarser M8 grid at the top
+adds drop. The 3% limit per rail is the block's share. Any drop in the top's own
+grid comes on top of it.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0625 GHz) and ``cfg_clk`` (200 MHz) are asynchronous to each other.
+Every path between them is bounded in the SDC by a maximum delay of one core
+period and is not timed for hold, because the register port crosses by a
+four-phase handshake with held data. The reset pins are asynchronous inputs,
+synchronized inside the block. Their minimum lengths are in the interface page.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The timing views carry the clock latency of the routed tree, so the top's
+clock tree must balance to the latency that the views give.
+
+Test
+----
+
+Scan shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high, on eight
+chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. SDFHx1 scan flops have only an
+inverted output, so a chain inverts the data once per flop; the chain lengths
+and their inversion parity are written by the flow into
+``build/flow/scan_chains.txt``. The reset synchronizers and the cross-clock
+synchronizers are not on the chains.
