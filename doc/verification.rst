@@ -1,0 +1,100 @@
+Verification
+============
+
+The block is checked against the reference model at its ports. The model
+(``model/mctf.py``) states the filter function, the statistics record and the
+fetch fabric's stream in plain Python, and ``model/make_cases.py`` writes the
+test cases in ``tests/cases``, each with its expected filtered rows and
+records. ``tests/test_model.py`` holds the model's own unit tests, including
+the worked examples of the interface page and a rebuild of every case's window
+from its fetch beats.
+
+The testbench (``tb/mctf_tb.sv``) was written from the interface page alone.
+It drives every port with its own random stream, compares every filtered row
+and record in order, checks the valid/ready rules on every output and the
+four-phase rules on the register port, and asserts that no ready, valid or
+acknowledge output is high while its domain is in reset. A watchdog fails a run
+that makes no progress for 5,000 cycles.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Run
+     - Case
+     - What it shows
+   * - ``workload``
+     - ``workload``
+     - Sustained traffic over two block rows of a 3,840-sample plane, with
+       ``FIGURE block_cycles``, ``lanes`` and ``latency_cycles``. Its activity
+       gives the full-load power.
+   * - ``idle``
+     - none
+     - Clocks running, no blocks, no output, ``busy`` low.
+   * - ``one_in_eight``
+     - ``small``
+     - One block in eight block times, for the power ratio.
+   * - ``stalls`` (seeds 1 and 2)
+     - ``small``, ``edges``
+     - Random gaps and ready drops on every port, and a ``stat_ready`` hold
+       long enough that the row after next waits for its statistics bank.
+   * - ``late_cur``
+     - ``small``
+     - Current rows every other cycle and with pauses of 10 to 30 cycles.
+   * - ``filt_hold``
+     - ``classes``
+     - ``filt_ready`` held low for 20 to 40 cycles while later blocks of
+       another class finish their energy.
+   * - ``edges``
+     - ``edges``
+     - Vectors at both range ends at both picture edges, an odd block count, a
+       partial last group, three planes with their own widths.
+   * - ``fetch``
+     - ``small``
+     - Fetch far ahead of the descriptors, one descriptor held back for over
+       100 cycles, and ``fetch_valid`` dropped inside groups.
+   * - ``resets``
+     - ``small``, ``small_default``
+     - Each reset alone in mid-traffic and both together at their minimum
+       lengths, ``cfg_rst_n`` in each cycle of a register transfer, accesses in
+       the first cycle after each reset, and the weight table back at 256.
+   * - ``regs``
+     - ``classes``
+     - Every register, ``busy``, ``BLOCKS``, a framing error and its clear,
+       and a weight write during traffic to an entry that the traffic does not
+       use.
+
+Every run that finishes a case reads ``STATUS`` afterwards and fails unless it
+is zero.
+
+Mutants and coverage
+--------------------
+
+``make function`` runs ``signoff``'s lock, design, bench, coverage and mutant
+checks. The first draw after the bench passed left two survivors.
+
+- ``'fetched & ~admitted'`` inverted in the framing check of
+  ``mctf_window``. It raises ``fetch_error`` when a block row follows a row of
+  the same parity on a plane of another width. The bench did not read
+  ``STATUS`` after clean traffic; it does now, and the ``edges`` run fails on
+  this mutant.
+- ``'~read_first'`` stuck at 0 in the start rule of ``mctf_window``. This
+  applies the start rule to every read of a block instead of its first. Within
+  a block row the filled group count only grows, so once a block's first read
+  has passed the rule every later read of that block passes it too, and the
+  fill moving on to the next row passes it as well. We found no input that
+  tells the two apart and take the mutant as equivalent. It stays listed here.
+
+Own checks
+----------
+
+The sign-off command does not measure a few of the specification's targets.
+The project's own scripts cover them: the floorplan check
+(``scripts/check_floorplan.py``: starting utilization, keep-outs, pin sides,
+macro orientation, routing layers, reserved M7 tracks and scan chains), and the
+flow's ``flow/check.tcl`` (SDC names, constrained endpoints, legal macros,
+connected supplies). ``flow/check_faults.py`` plants one fault per check in a
+copy of the database or settings and requires each check to fail.
