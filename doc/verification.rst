@@ -76,11 +76,14 @@ Mutants and coverage
 ``make function`` runs ``signoff``'s lock, design, bench, coverage and mutant
 checks. The first draw after the bench passed left two survivors.
 
-- ``'fetched & ~admitted'`` inverted in the framing check of
-  ``mctf_window``. It raises ``fetch_error`` when a block row follows a row of
-  the same parity on a plane of another width. The bench did not read
-  ``STATUS`` after clean traffic; it does now, and the ``edges`` run fails on
-  this mutant.
+- ``'fetched & ~admitted'`` inverted for the odd block rows in the framing
+  check of ``mctf_window``. From a zero start it raises ``fetch_error`` on clean
+  traffic, which the bench now catches by reading ``STATUS`` after every clean
+  case. From an all-ones start, as the mutant check runs it, it instead never
+  checks an odd row at all, and the bench's only framing error was a mid-group
+  ``fetch_last`` in an even row. The ``regs`` run now also sends an odd block
+  row one group short and requires ``fetch_error``, which fails on this mutant
+  from either start.
 - ``'~read_first'`` stuck at 0 in the start rule of ``mctf_window``. This
   applies the start rule to every read of a block instead of its first. Within
   a block row the filled group count only grows, so once a block's first read

@@ -1119,6 +1119,7 @@ module mctf_tb;
     int lower;
     int spare;
     int bad_beat;
+    int row_end;
 
     // reset values
     reg_expect(REG_ID, ID_VALUE, "ID");
@@ -1234,6 +1235,38 @@ module mctf_tb;
     run_case("classes");
     reg_expect(REG_BLOCKS, case_counts[1], "BLOCKS after the clean case");
     reg_expect(REG_STATUS, 0, "STATUS after the clean case");
+
+    // a second block row one group short, so the group count check of an odd row must fire
+    core_reset_pulse(8);
+    wait_core_in_reset();
+    @(posedge clk);
+    traffic_on <= 0;
+    wait_core_release_edge();
+    load_case("classes");
+    program_case();
+    bad_beat = -1;
+    row_end = -1;
+    for (int i = 0; i < case_counts[3] && bad_beat < 0; i++)
+      if (case_fetch[i][256]) begin
+        if (row_end >= 0) bad_beat = i - 32;
+        row_end = i;
+      end
+    case_fetch[bad_beat][256] = 1;
+    @(posedge clk);
+    check_outputs <= 0;
+    start_traffic(case_counts[1]);
+    fetch_limit <= bad_beat + 1;
+    wait (fetch_sent > bad_beat);
+    repeat (1000) @(posedge clk);
+    reg_read_value(REG_STATUS, value);
+    if (!value[1]) fail("STATUS.fetch_error not set for a block row one group short");
+    core_reset_pulse(8);
+    wait_core_in_reset();
+    @(posedge clk);
+    traffic_on <= 0;
+    check_outputs <= 1;
+    wait_core_release_edge();
+    reg_expect(REG_STATUS, 0, "STATUS after a core reset");
   endtask
 
   // sequence
