@@ -200,6 +200,10 @@ def small_case():
     for by in range(rows):
         vectors = [full_range_vector(rng) for _ in range(blocks)]
         qps = [rng.randint(0, 63) for _ in range(blocks)]
+        if by == 1:
+            # Block 3 is the last reader of group 0, and with ix = -32 it reads it. The fetch
+            # run holds this descriptor back while the fetch stream runs ahead.
+            vectors[3] = (-128, 31)
         descriptors += row_descriptors(1, by, vectors, qps)
         current += picture_blocks(cur, by, blocks)
 

@@ -941,8 +941,9 @@ module mctf_tb;
     repeat (600) @(posedge clk);
     early = fetch_sent;
     $display("%0d fetch beats taken before the first descriptor", early);
-    // hold the descriptor of a block inside the second row, then one that opens the third
-    held = 16 + 5;
+    // hold the descriptor of block 3 of the second row, the last reader of group 0 (its
+    // vector reads it), then the one that opens the third row
+    held = 16 + 3;
     desc_release <= held;
     cur_release <= MAX_BLOCKS;
     wait (desc_sent == held);
