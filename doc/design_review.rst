@@ -104,7 +104,9 @@ covers it. Run names are the testbench's ``+test=`` arguments.
      - medium
      - The synchronizers have no asynchronous clear, so reset is asserted on a
        clock edge and the outputs are ordinary timed paths.
-     - ``signoff`` timing (the paths are clocked), ``resets``
+     - ``resets`` (assertion that ready, valid and acknowledge outputs change
+       only on their clock's edges, with resets falling at random phases),
+       ``signoff`` timing of the clocked paths
    * - 12
      - A clock gate forced open by the reset passes one more edge after the
        release, when the gated registers already see the reset gone, so all
@@ -120,8 +122,10 @@ covers it. Run names are the testbench's ``+test=`` arguments.
      - high
      - Address, write flag and data are captured in flops without reset when the
        request is taken and stay frozen until the access is over.
-     - ``resets`` (``cfg_rst_n`` in each cycle of a transfer, the register then
-       reads its old or its new value)
+     - ``resets`` (``cfg_rst_n`` at four phases of each cycle of a write, the
+       requester dropping its request and driving a write to a decoy register at
+       once; the target then reads its old or new value and the decoy is
+       untouched)
    * - 14
      - Widths and weights written for the next transcode reach an unknown number
        of blocks still in flight, so their output cannot match the model.

@@ -68,7 +68,18 @@ Testbench runs
        use.
 
 Every run that finishes a case reads ``STATUS`` afterwards and fails unless it
-is zero.
+is zero. Every run also fails if a ready, valid or acknowledge output changes
+other than on an edge of its own clock.
+
+The review cases were each shown to fail the bench on a copy of the design with
+the plan's original rule put back: a fill that may overwrite while the reader
+waits for a descriptor hangs the ``fetch`` run, a window that checks only a
+block's first read trips the SRAM model's same-word assertion in ``stalls``, a
+reset synchronizer with an asynchronous clear fails the edge assertion in
+``resets``, clock-gate enables released together with the registers' reset
+leave a weight at 0 instead of 256 in ``resets``, and a register port that
+passes ``reg_addr`` and ``reg_wdata`` straight to the core writes the decoy
+register in ``resets``.
 
 Mutants and coverage
 --------------------

@@ -510,6 +510,24 @@ module mctf_tb;
     stat_ready <= !stat_hold && chance(RNG_STAT, stat_duty);
   end
 
+  // Ready, valid and acknowledge outputs may change only on their own clock's edges, also when a
+  // reset pin falls between edges, so a neighbour that is not reset never sees them move mid-cycle.
+  realtime clk_edge_time = 0;
+  realtime cfg_clk_edge_time = 0;
+  always @(posedge clk) clk_edge_time = $realtime;
+  always @(posedge cfg_clk) cfg_clk_edge_time = $realtime;
+
+  always @(cur_ready or desc_ready or fetch_ready or filt_valid or stat_valid) begin
+    if ($realtime > 0 && $realtime != clk_edge_time)
+      fail($sformatf("a ready or valid output changed between clk edges (cur_ready %b desc_ready %b fetch_ready %b filt_valid %b stat_valid %b)",
+                     cur_ready, desc_ready, fetch_ready, filt_valid, stat_valid));
+  end
+
+  always @(reg_ack) begin
+    if ($realtime > 0 && $realtime != cfg_clk_edge_time)
+      fail("reg_ack changed between cfg_clk edges");
+  end
+
   // core port checks
   logic previous_filt_valid = 0;
   logic previous_filt_ready = 0;
@@ -751,11 +769,23 @@ module mctf_tb;
     rst_n = 1;
   endtask
 
-  task automatic cfg_reset_pulse(input int cycles = 4, input bit at_edge = 0);
+  // A requester that is reset with the block drops its request at once and may drive anything on
+  // the other lines: the sweep makes them a write of 0x1FF to a decoy register, which the block
+  // must never perform.
+  bit requester_scrambles = 0;
+  logic [7:0] requester_decoy = 0;
+
+  task automatic cfg_reset_pulse(input int cycles = 4, input bit at_edge = 0, input real phase = -1.0);
     if (!at_edge) @(posedge cfg_clk);
-    #(cfg_period * (0.05 + 0.8 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
+    #(cfg_period * (phase >= 0.0 ? phase : 0.05 + 0.8 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
     cfg_rst_n = 0;
     reg_abort = 1;
+    if (requester_scrambles) begin
+      reg_req = 0;
+      reg_write = 1;
+      reg_addr = requester_decoy;
+      reg_wdata = 32'h1FF;
+    end
     #(cfg_period * cycles);
     cfg_rst_n = 1;
   endtask
@@ -974,19 +1004,24 @@ module mctf_tb;
     span = reg_access_cycles + 4;
     if (span > 24) span = 24;
     $display("register write takes %0d cfg_clk cycles; resetting in cycles 0 to %0d", reg_access_cycles, span);
-    for (int k = 0; k <= span; k++) begin
+    for (int step = 0; step <= 4 * span + 3; step++) begin
+      int k;
+      k = step / 4;
       target = REG_WEIGHT0 + 8'(k);
       decoy = REG_WEIGHT0 + 8'(63 - k);
-      new_value = 32'((k * 37 + 5) % 256);
+      new_value = 32'((step * 37 + 5) % 256);
       reg_abort = 0;
+      requester_scrambles = 1;
+      requester_decoy = decoy;
       fork
         reg_access(1, target, new_value, value, aborted);
         begin
           wait (reg_req);
           repeat (k) @(posedge cfg_clk);
-          cfg_reset_pulse(4, 1);
+          cfg_reset_pulse(4, 1, 0.1 + 0.2 * real'(step % 4));
         end
       join
+      requester_scrambles = 0;
       // the write of the target may or may not have been performed
       reg_addr = decoy;
       reg_write = 1;
@@ -996,13 +1031,13 @@ module mctf_tb;
       reg_access(0, target, 0, value, aborted, 1);
       if (aborted) fail("read after cfg_rst_n aborted");
       if (value !== 32'd256 && value !== new_value)
-        fail($sformatf("cfg_rst_n in cycle %0d of a write: register %02h reads %h, neither old 256 nor new %h", k, target, value, new_value));
+        fail($sformatf("cfg_rst_n in cycle %0d of a write: register %02h reads %h, neither old 256 nor new %h", step / 4, target, value, new_value));
       if (value === 32'd256) kept++;
       reg_expect(decoy, 256, "untouched weight");
       reg_write_value(target, 256);
       reg_expect(target, 256, "weight restored");
     end
-    $display("cfg_rst_n during a write: %0d of %0d writes lost, the rest performed", kept, span + 1);
+    $display("cfg_rst_n during a write: %0d of %0d writes lost, the rest performed", kept, 4 * span + 4);
   endtask
 
   task automatic test_resets();
