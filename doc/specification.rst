@@ -16,6 +16,10 @@ register-port clock ``cfg_clk`` of 200 MHz. It holds ten SRAM macros and about
 52,000 standard cells. There is one level, so no timing has to be budgeted
 across a hierarchy: every path is timed flat in one database.
 
+The RTL is frozen. After the freeze an RTL change needs a reason from a report,
+a review or a failing test, and the change and its reason go into the run
+records.
+
 What is seen at the ports and registers, the filter function, the descriptor,
 the fetch stream, the resets and the order of requests that meet are in the
 Ivanhoe-MCTF interface document. This page explains how the block is built.

@@ -10,7 +10,8 @@ standard cells at 16 lanes.
 
 ![placed mctf](runs/place_run1.png)
 
-The specification is in `doc/` (`specification.rst`, `interface.rst`,
+The RTL is frozen: a change to `rtl/` now needs a reason from a report, a
+review or a failing test. The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`), the run records in `runs/`.
 
 ## Targets and results
