@@ -3,8 +3,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include flow/backend.mk
+include scripts/sim.mk
 
-.PHONY: cases test-model function check
+.PHONY: cases test-model function check signoff own-checks
 
 # Test cases from the reference model
 cases:
@@ -20,3 +22,9 @@ function:
 
 # Landing check
 check: test-model function flow-ci
+
+# Project's own checks of the targets that signoff does not measure
+own-checks: own-sim-checks
+
+# Whole rebuild to GDS and views, the sign-off run and the own checks
+signoff: flow-signoff own-checks

@@ -25,3 +25,27 @@ clocks are ideal.
      - 0.0996 (placer)
      - not run
      - 6,172.8 (+ 2,762.1 macros)
+   * - 2
+     - clock tree
+     - -27.9
+     - -178.8
+     - +9.8 (FF)
+     -
+     - not run
+     - 7,209.8
+   * - 2
+     - global route
+     - -44.5
+     - -984.9
+     - +9.7 (FF)
+     - 0
+     - not run
+     - 7,339.9
+   * - 2
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 15,758 (iteration 0)
+     - 7,339.9

@@ -1,0 +1,41 @@
+# Back-end settings for mctf, sourced by the clock tree, routing, finishing and view stages
+source [file dirname [info script]]/settings.tcl
+
+# Corners
+# The SRAM macros have a typical view only, which every corner reads.
+proc corner_libs {corner} {
+    set dir $::lib_dir
+    return [list \
+        $dir/asap7sc7p5t_AO_LVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_220122.lib.gz \
+        $dir/asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib \
+        $dir/asap7sc7p5t_SIMPLE_LVT_${corner}_nldm_211120.lib.gz \
+        {*}$::macro_libs]
+}
+array set corner_code {slow SS fast FF typical TT}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Clock tree
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set sram_clock_pins {wclk rclk clk}
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_lead_ps 50
+set sram_buffer_delay_ps 20
+set sram_feed_radius_um 100
+set sram_feed_ps_per_um 0.5
+
+# Timing repair, in ps
+set setup_margin_ps 5
+set hold_margin_ps 10
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# Routing
+set global_route_adjustment {M2 0.35 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+
+# Finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set gds_lefs [concat [list $tech_lef $cell_lef] $macro_lefs]
+set cell_gds $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds

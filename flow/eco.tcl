@@ -1,0 +1,83 @@
+# Timing ECO on the routed database in one mode: repair with extracted parasitics, then reroute the touched nets
+set stage_input $::env(ECO_INPUT)
+set stage_output $::env(ECO_OUTPUT)
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+source [file dirname [info script]]/backend_load.tcl
+source [file dirname [info script]]/backend_report.tcl
+set block [ord::get_db_block]
+if {$mode eq "func"} { free_scan_enable }
+set stage [file rootname $stage_output]
+
+proc extract {name} {
+    global out_dir rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    set spef $out_dir/objects/$name.spef
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+define_process_corner -ext_model_index 0 X
+extract ${stage}_before
+report_stage "$stage before" $report_dir/${stage}_before.txt
+
+set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_worst [sta::worst_slack_scene [sta::find_scene fast] min]
+if {$setup_worst >= 0 && $hold_worst >= 0} {
+    puts "ECO: nothing to mend in $mode"
+    write_db $out_dir/$stage_output
+    exit
+}
+
+# Cells as routed
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair
+# Buffer removal, pin swaps and cloning would change nets of cells that stay where they are, so they are left out.
+# Shift has 10 ns, so only its hold is repaired.
+global_route -start_incremental
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+        -verbose
+}
+repair_timing -hold -hold_margin $hold_margin_ps -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets of new, resized and moved cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+
+set violations 0
+set handle [open $report_dir/${stage}_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr violations }
+}
+close $handle
+puts "ECO: detailed-route violations $violations"
+
+# The database is written before extraction, which drops the router's patches
+write_db $out_dir/$stage_output
+extract ${stage}_after
+report_stage $stage $report_dir/$stage.txt
+record_run $stage [dict create drc $violations]

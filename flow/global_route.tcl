@@ -1,0 +1,43 @@
+# Global route on M2 to M7 and repair at global-route parasitics
+set stage_input 4_cts.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/backend_load.tcl
+source [file dirname [info script]]/backend_report.tcl
+set block [ord::get_db_block]
+free_scan_enable
+
+# The reserved M7 tracks must still be blocked
+set reserved 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} { incr reserved }
+}
+if {$reserved == 0} { error "the reserved M7 tracks have lost their obstructions" }
+puts "Reserved M7 tracks blocked: $reserved"
+
+foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -congestion_iterations 100 -verbose
+
+estimate_parasitics -global_routing
+report_stage "5_1_global_route before repair" $report_dir/5_1_global_route_before.txt
+
+# Repair with global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt
+check_placement -verbose
+write_db $out_dir/5_1_global_route.odb
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route $report_dir/5_1_global_route.txt
+record_run 5_1_global_route
