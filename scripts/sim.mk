@@ -1,0 +1,42 @@
+# The project's own simulation checks on the netlist of mctf, from the project's root
+
+PYTHON ?= python3
+FLOW_OUT ?= build/flow
+OWN_OUT ?= build/own
+OWN_ODB ?= $(FLOW_OUT)/6_final.odb
+OWN_SYNTH ?= $(FLOW_OUT)/1_synth.v
+OWN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
+# extract (from the routed database), placement (an estimate before routing) or a SPEF file
+OWN_PARASITICS ?= extract
+
+OWN_SIM_SOURCES := $(wildcard scripts/sim/*.py scripts/sim/*.sv scripts/sim/*.tcl scripts/sim/*.vlt) \
+    design.json $(wildcard tb/*.sv macros/*.v) $(shell find tests/cases -type f 2>/dev/null)
+
+.PHONY: check-scan check-reset-x check-power check-idle-toggles own-sim-checks
+
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --odb $(OWN_ODB) --chains $(OWN_CHAINS) --out $(OWN_OUT)/scan
+
+check-reset-x:
+	$(PYTHON) scripts/reset_x.py --netlist $(OWN_SYNTH) --out $(OWN_OUT)/reset_x
+
+# One set of netlist runs serves both the power ratios and the idle toggles
+$(OWN_OUT)/activity/windows.txt: $(OWN_ODB) $(OWN_SIM_SOURCES)
+	@rm -f $@
+	$(PYTHON) scripts/sim/activity.py --odb $(OWN_ODB) --out $(OWN_OUT)/activity
+
+check-power: $(OWN_OUT)/activity/windows.txt
+	$(PYTHON) scripts/power_ratio.py --odb $(OWN_ODB) --activity $(OWN_OUT)/activity \
+	    --parasitics $(OWN_PARASITICS) --out $(OWN_OUT)/power
+
+check-idle-toggles: $(OWN_OUT)/activity/windows.txt
+	$(PYTHON) scripts/idle_toggles.py --activity $(OWN_OUT)/activity/idle_after_reset.saif \
+	    --out $(OWN_OUT)/idle_toggles
+
+# Every check runs, and the target fails if any of them does
+own-sim-checks:
+	@status=0; \
+	for check in check-scan check-reset-x check-power check-idle-toggles; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
