@@ -25,7 +25,11 @@ review or a failing test. The specification is in `doc/` (`specification.rst`, `
 | Starting utilization | 53% | 53.14% | run 1, floorplan check |
 | Outline | 1.5:1, wider than tall | core 159.192 x 106.110 um, die 163.544 x 110.430 um | run 1 |
 | Setup at SS, functional, placed | within 5% of 941 ps | WNS -16.0 ps, TNS -42.2 ps (ideal clocks) | run 1 |
-| Setup and hold, both modes, SS and FF, routed | no violation | not yet routed | |
+| Setup and hold after the clock tree, functional | no violation | setup WNS -27.9 ps, hold WNS +9.8 ps at FF | run 2 |
+| Setup and hold after global route, functional | no violation | setup WNS -44.5 ps (TNS -984.9 ps), hold +9.7 ps at FF, overflow 0 | run 2 |
+| Hold in shift mode | no violation | -113.2 ps at FF after global route | run 2 |
+| Clock-pin slew | at most 60 ps at TT | 57.2 ps at SS after global route | run 2 |
+| Detailed route, DRC, LVS, sign-off in both modes | clean | detailed route stopped with 15,758 violations; no GDS yet | run 2 |
 | Static IR drop | 3% per rail | not yet measured | |
 | SLVT share | at most 32% of cells | 0% at placement (LVT only) | run 1 |
 | Flops behind clock gates | at least 90% | 94.4% at synthesis | synthesized netlist |
@@ -33,8 +37,9 @@ review or a failing test. The specification is in `doc/` (`specification.rst`, `
 | Mutants | 26 of 30, 14 of 20 in control | passed (survivors listed in `doc/verification.rst`) | `make function` |
 | Coverage | 90% of lines and branches | passed | `make function` |
 
-The block is **not signed off**: the routed database and a whole `signoff`
-run are still to come, and each open item is listed in `signoff/pending`.
+The block is **not signed off**. Detailed routing has not converged yet, so
+there is no routed database, GDS or whole `signoff` run; each open item is
+listed with its figure in `signoff/pending`.
 
 ## Tools
 
@@ -50,5 +55,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make check` | The test command: model unit tests, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make flow-place` | Synthesis, floorplan, scan swap and placement into `build/flow` |
+| `make flow-global-route` | The clock tree and global route after placement |
+| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks (`make own-checks`) |
 
 `build/` may be a link to a folder outside the checkout.
