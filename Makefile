@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include flow/backend.mk
 include scripts/sim.mk
+include scripts/static.mk
 
 .PHONY: cases test-model function check signoff own-checks
 
@@ -24,7 +25,7 @@ function:
 check: test-model function flow-ci
 
 # Project's own checks of the targets that signoff does not measure
-own-checks: own-sim-checks
+own-checks: own-sim-checks own-static-checks
 
 # Whole rebuild to GDS and views, the sign-off run and the own checks
 signoff: flow-signoff own-checks

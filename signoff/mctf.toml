@@ -1,4 +1,4 @@
-include = "signoff/mctf.limits.toml"
+include = ["signoff/mctf.limits.toml", "signoff/mctf_power.toml"]
 design = "design.json"
 
 [files]
