@@ -54,7 +54,10 @@ tracks, VDD and VSS alternating. The top connects them from its M8 straps with
 vias at every crossing. The static IR-drop figure of the block is computed with
 the supply fed only at those crossings, at the M8 pitch that the ``[power]``
 sources of the sign-off configuration state, so a coarser M8 grid at the top
-adds drop. The 3% limit per rail is the block's share. Any drop in the top's own
+adds drop. Those sources assume horizontal M8 straps with a VDD and VSS pair
+every 10.8 um, VDD at 2.7 + 10.8k um and VSS at 8.1 + 10.8k um from the die's
+lower edge, so the top must provide that pitch or a finer one. The 3% limit per
+rail is the block's share. Any drop in the top's own
 grid comes on top of it.
 
 Clocks and resets

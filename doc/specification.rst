@@ -260,7 +260,9 @@ Clock gating and test
 
 Every register of eight bits or more sits behind a ``mctf_clock_gate`` whose
 enable comes straight from a flop. Multiplier and squarer operands come from
-gated registers, so they hold still in idle cycles and lanes. The flow swaps the
+gated registers, so they hold still in idle cycles and lanes. At least 90% of
+the flops must sit behind clock gates, and SLVT cells may be at most 32% of the
+cells (LVT is unrestricted). The flow swaps the
 flops for scan flops and stitches eight chains by location. The reset and clock
 synchronizers stay off the chains, and a chain that passes from one clock to the
 other does so once, through a lockup latch.

@@ -1,8 +1,8 @@
 // Energy unit against its reference, with the unit's own clock gates. Each lane's registered
 // square must equal the reference d * d of its row, and each valid row sum must equal the plain
 // sum of the sixteen squares that entered the tree, so the row sum is the sum of d * d over the
-// row. The proof is split at the square registers because a single end-to-end comparison did
-// not finish in 30 minutes with any of the solvers.
+// row. The proof is split at the square registers because a single end-to-end comparison ran
+// out of time with z3 and with ABC.
 module mctf_energy_check (
   input logic         rst,
   input logic         row_valid,
@@ -18,7 +18,8 @@ module mctf_energy_check (
     clk <= !clk;
   end
 
-  // Unit under proof, with its squares, row sum and valid exposed
+  // Unit under proof. The proof script exposes its square registers as ports square_q[0] to
+  // square_q[15], and its row sum and valid.
   logic [15:0] square_q [16];
   logic [19:0] tree_sum_q;
   logic tree_valid_q;
@@ -63,8 +64,7 @@ module mctf_energy_check (
   mctf_energy_reference u_reference (
     .cur(row_cur),
     .mc(row_mc),
-    .square(reference_square),
-    .row_sum()
+    .square(reference_square)
   );
 
   always_ff @(posedge clk) begin
