@@ -41,9 +41,13 @@ def simulate(name, sources, out):
     for source in sources:
         simtools.require(source)
     image = f"{out}/{name}.vvp"
+    if os.path.exists(image):
+        os.remove(image)
     simtools.run(["iverilog", "-g2012", "-o", image, "-s", "reset_x_tb", *sources], f"{out}/{name}.compile.log", 600)
     simtools.require(image)
     log = simtools.run(["vvp", "-n", image], f"{out}/{name}.log", 600)
+    if re.search(r"^ERROR:", log, re.M):
+        raise CheckError(f"the {name} simulation reports an error (see {out}/{name}.log)")
 
     core, cfg = [], []
     for line in log.splitlines():

@@ -9,10 +9,7 @@ OWN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 # extract (from the routed database), placement (an estimate before routing) or a SPEF file
 OWN_PARASITICS ?= extract
 
-OWN_SIM_SOURCES := $(wildcard scripts/sim/*.py scripts/sim/*.sv scripts/sim/*.tcl scripts/sim/*.vlt) \
-    design.json $(wildcard tb/*.sv macros/*.v) $(shell find tests/cases -type f 2>/dev/null)
-
-.PHONY: check-scan check-reset-x check-power check-idle-toggles own-sim-checks
+.PHONY: check-scan check-reset-x own-activity check-power check-idle-toggles own-sim-checks
 
 check-scan:
 	$(PYTHON) scripts/scan_shift.py --odb $(OWN_ODB) --chains $(OWN_CHAINS) --out $(OWN_OUT)/scan
@@ -20,16 +17,16 @@ check-scan:
 check-reset-x:
 	$(PYTHON) scripts/reset_x.py --netlist $(OWN_SYNTH) --out $(OWN_OUT)/reset_x
 
-# One set of netlist runs serves both the power ratios and the idle toggles
-$(OWN_OUT)/activity/windows.txt: $(OWN_ODB) $(OWN_SIM_SOURCES)
-	@rm -f $@
+# One set of netlist runs serves both the power ratios and the idle toggles. It is skipped while its
+# inputs are unchanged.
+own-activity:
 	$(PYTHON) scripts/sim/activity.py --odb $(OWN_ODB) --out $(OWN_OUT)/activity
 
-check-power: $(OWN_OUT)/activity/windows.txt
+check-power: own-activity
 	$(PYTHON) scripts/power_ratio.py --odb $(OWN_ODB) --activity $(OWN_OUT)/activity \
 	    --parasitics $(OWN_PARASITICS) --out $(OWN_OUT)/power
 
-check-idle-toggles: $(OWN_OUT)/activity/windows.txt
+check-idle-toggles: own-activity
 	$(PYTHON) scripts/idle_toggles.py --activity $(OWN_OUT)/activity/idle_after_reset.saif \
 	    --out $(OWN_OUT)/idle_toggles
 

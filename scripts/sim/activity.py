@@ -1,6 +1,7 @@
 """Activity of the idle, one_in_eight and workload runs of the testbench on a netlist, as pin SAIF files."""
 
 import argparse
+import hashlib
 import json
 import multiprocessing
 import os
@@ -19,7 +20,23 @@ COVERAGE_LIMIT = 0.95
 def bench_sources():
     with open("design.json") as handle:
         design = json.load(handle)
-    return design["bench"]["files"], design["clocks"][0]["period_ns"]
+    return design["bench"]["files"], design["bench"]["data"], design["clocks"][0]["period_ns"]
+
+
+# Digest of everything that the runs depend on, so unchanged inputs are not simulated again
+def input_digest(design_input, bench_files, bench_data):
+    paths = [design_input, "design.json", *bench_files, *simtools.macro_models(),
+             *(os.path.join(simtools.SIM_DIR, name) for name in sorted(os.listdir(simtools.SIM_DIR))
+               if name.endswith((".py", ".sv", ".vlt")))]
+    for folder in bench_data:
+        for root, _, names in sorted(os.walk(folder)):
+            paths += [os.path.join(root, name) for name in sorted(names)]
+    digest = hashlib.sha256()
+    for path in paths:
+        simtools.require(path)
+        with open(path, "rb") as handle:
+            digest.update(path.encode() + hashlib.sha256(handle.read()).digest())
+    return digest.hexdigest()
 
 
 def traffic_window(log, test):
@@ -102,16 +119,26 @@ def main():
     out = arguments.out
     os.makedirs(out, exist_ok=True)
 
+    if not arguments.netlist and not arguments.odb:
+        raise CheckError("give --odb or --netlist")
+    bench_files, bench_data, period_ns = bench_sources()
+    digest = input_digest(arguments.netlist or arguments.odb, bench_files, bench_data)
+    summary_file = f"{out}/windows.txt"
+    if os.path.isfile(summary_file):
+        with open(summary_file) as handle:
+            lines = handle.read().splitlines()
+        if lines and lines[0] == f"inputs {digest}" and \
+                all(os.path.isfile(f"{out}/{name}.saif") for name in [*TESTS, "idle_after_reset"]):
+            return True, "inputs unchanged, " + "; ".join(lines[1:])
+        os.remove(summary_file)
+
     if arguments.netlist:
         netlist = arguments.netlist
-    elif arguments.odb:
-        netlist = simtools.write_netlist(arguments.odb, f"{out}/netlist.v", f"{out}/write_netlist.log")
     else:
-        raise CheckError("give --odb or --netlist")
+        netlist = simtools.write_netlist(arguments.odb, f"{out}/netlist.v", f"{out}/write_netlist.log")
     global NETLIST
     NETLIST = simtools.read_netlist(netlist)
 
-    bench_files, period_ns = bench_sources()
     binary = simtools.verilator_build(
         "activity_harness",
         [os.path.join(simtools.SIM_DIR, "activity.vlt"), os.path.join(simtools.SIM_DIR, "activity_harness.sv"),
@@ -129,16 +156,19 @@ def main():
             raise CheckError(f"the {test} run does not pass on the netlist (see {out}/{test}.log)")
         windows[test] = traffic_window(log, test)
 
-    # Dumps that open 0.1 ns after the printed start, so the events of that instant stay outside
+    # Dumps that open 0.1 ns after the printed start, so the events of that instant stay outside.
+    # The longest runs go first.
     jobs = []
-    for test, (start, end) in windows.items():
+    for test in sorted(windows, key=lambda name: windows[name][0] - windows[name][1]):
+        start, end = windows[test]
         opening = f"+saif_from_ns={start + 0.1:.3f}"
         jobs.append((command(test, f"+saif={out}/{test}_end.raw.saif", opening, f"+saif_for_ns={end - start:.3f}"),
                      f"{out}/{test}_end.log", 600))
-        jobs.append((command(test, f"+saif={out}/{test}_start.raw.saif", opening, "+saif_for_ns=0.001"),
-                     f"{out}/{test}_start.log", 600))
     jobs.append((command("idle", f"+saif={out}/idle_after_reset_end.raw.saif", "+saif_at_release"),
                  f"{out}/idle_after_reset_end.log", 600))
+    for test, (start, end) in windows.items():
+        jobs.append((command(test, f"+saif={out}/{test}_start.raw.saif", f"+saif_from_ns={start + 0.1:.3f}",
+                             "+saif_for_ns=0.001"), f"{out}/{test}_start.log", 600))
     jobs.append((command("idle", f"+saif={out}/idle_after_reset_start.raw.saif", "+saif_at_release",
                          "+saif_for_ns=0.001"), f"{out}/idle_after_reset_start.log", 600))
     for log, (used, path, _) in zip(simtools.run_parallel(jobs), jobs):
@@ -161,8 +191,8 @@ def main():
     titles["idle_after_reset"] = "idle run from the core's release to the end"
     with multiprocessing.get_context("fork").Pool(simtools.THREADS) as pool:
         summary = pool.starmap(convert, [(out, name, title) for name, title in titles.items()])
-    with open(f"{out}/windows.txt", "w") as handle:
-        handle.write("\n".join(summary) + "\n")
+    with open(summary_file, "w") as handle:
+        handle.write("\n".join([f"inputs {digest}", *summary]) + "\n")
     return True, "; ".join(summary)
 
 

@@ -1,4 +1,4 @@
-// Scan shift bench: both clocks at 100 MHz in phase, scan_en and test_mode high
+// Scan shift bench: both clocks at 100 MHz, scan_en and test_mode high
 `timescale 1ns/1ps
 module scan_shift_tb;
 
