@@ -328,7 +328,15 @@ earlier, so every gated register with a reset value sees a clock edge while its
 reset is asserted.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles, and ``cfg_rst_n`` for at
-least 4 ``cfg_clk`` cycles, with both clocks running.
+least 4 ``cfg_clk`` cycles, with both clocks running. At power-up ``rst_n`` must
+also stay low until ``cfg_rst_n`` has risen. The register request toward the
+core comes from a ``cfg_clk`` flop that only ``cfg_rst_n`` clears; a core that
+left reset first would synchronize the request's power-up level, which may be
+high, and perform an access with address and data that were never written. With
+this order the request is low from the third ``cfg_clk`` edge of the reset, and
+the core's synchronizer has passed that low level on before the core leaves
+reset. Later resets need no order, because the request flop then holds a known
+level.
 
 .. list-table::
    :header-rows: 1

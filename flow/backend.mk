@@ -33,8 +33,14 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/stamps/cts
 	$(call mode_report,4_cts,shift)
 	@cat $(FLOW_OUT)/reports/4_cts.txt $(FLOW_OUT)/reports/4_cts_shift.txt
 
+# Shift-mode hold repair
+$(eval $(call stamp,shift_hold,$(FLOW_OUT)/4_cts.odb flow/shift_hold.tcl $(BACKEND_SETTINGS) $(SHIFT_SDC)))
+$(FLOW_OUT)/4_2_shift_hold.odb: $(FLOW_OUT)/stamps/shift_hold
+	$(call run,4_2_shift_hold,$(OPENROAD) flow/shift_hold.tcl)
+	@cat $(FLOW_OUT)/reports/4_2_shift_hold.txt
+
 # Global route and repair
-$(eval $(call stamp,global_route,$(FLOW_OUT)/4_cts.odb flow/global_route.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
+$(eval $(call stamp,global_route,$(FLOW_OUT)/4_2_shift_hold.odb flow/global_route.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/stamps/global_route
 	$(call run,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
 	@grep -E 'Total|overflow' $(FLOW_OUT)/logs/5_1_global_route.log | tail -4
@@ -132,5 +138,5 @@ flow-signoff: views flow-reports
 
 flow-backend-clean:
 	rm -rf $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/objects $(VIEW_DIR) \
-	    $(FLOW_OUT)/stamps/cts $(FLOW_OUT)/stamps/global_route $(FLOW_OUT)/stamps/route $(FLOW_OUT)/stamps/eco_func $(FLOW_OUT)/stamps/eco_shift \
+	    $(FLOW_OUT)/stamps/cts $(FLOW_OUT)/stamps/shift_hold $(FLOW_OUT)/stamps/global_route $(FLOW_OUT)/stamps/route $(FLOW_OUT)/stamps/eco_func $(FLOW_OUT)/stamps/eco_shift \
 	    $(FLOW_OUT)/stamps/final

@@ -26,3 +26,11 @@ proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
 }
+
+# Hold repair with the delay cells, which stay barred from every other repair
+proc repair_hold {args} {
+    set cells [get_lib_cells $::hold_delay_cells]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $::hold_margin_ps {*}$args
+    set_dont_use $cells
+}

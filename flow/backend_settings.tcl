@@ -30,7 +30,9 @@ set sram_feed_ps_per_um 0.5
 # Timing repair, in ps
 set setup_margin_ps 5
 set hold_margin_ps 10
-set hold_buffer BUFx2_ASAP7_75t_L
+# The platform's *xp* ban covers the delay cells too. Freed for hold repair alone, they took the clock-tree
+# stage's hold repair from 6,604 BUFx2 cells to 4,002 HB4xp67 cells (+4.3% area against +5.1%).
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 set global_route_adjustment {M2 0.35 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.10}

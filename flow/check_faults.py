@@ -91,6 +91,11 @@ data = flop.findITerm('D').getNet()
 flop.findITerm('SI').disconnect()
 flop.findITerm('SI').connect(data)
 """),
+    "port_name_clash": ("3_place.odb", "floorplan", "is not on the port of that name", """
+block.findBTerm('scan_out[0]').getNet().rename('scan_out_0_net')
+flop = next(i for i in block.getInsts() if i.getMaster().getName().startswith('SDFH'))
+assert flop.findITerm('D').getNet().rename('scan_out[0]')
+"""),
 }
 
 MOVE = """

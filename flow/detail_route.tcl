@@ -6,7 +6,7 @@ source [file dirname [info script]]/backend_report.tcl
 
 if {![grt::have_routes]} { error "5_1_global_route.odb holds no global route" }
 
-# ROUTE_END_ITERATION cuts the router short for a quick pass to GDS, which then keeps its violations
+# ROUTE_END_ITERATION stops the router after that iteration, for a quick pass to GDS with its violations
 set iterations {}
 if {[info exists ::env(ROUTE_END_ITERATION)]} { set iterations [list -droute_end_iter $::env(ROUTE_END_ITERATION)] }
 detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $out_dir/logs/5_route_maze.log \

@@ -44,7 +44,7 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
         -verbose
 }
-repair_timing -hold -hold_margin $hold_margin_ps -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+repair_hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
 # Global route on M2 to M7 and repair at global-route parasitics
-set stage_input 4_cts.odb
+set stage_input 4_2_shift_hold.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/backend_load.tcl
 source [file dirname [info script]]/backend_report.tcl
@@ -31,7 +31,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_hold -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt

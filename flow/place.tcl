@@ -14,6 +14,11 @@ foreach port {scan_en test_mode} {
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# Both modes hold the scan enable constant, which leaves its 6,112 pins on one net through repair_design. Freed
+# here it gets a buffer tree before the clock tree is built. Its setup is left out, as in the later stages: the
+# functional budget was written for a constant, and shift gives it 4 ns.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_design
 global_connect
 detailed_placement

@@ -139,6 +139,10 @@ for index, flops in enumerate(chains):
             if tie.getMaster().getName().startswith("TIE"):
                 odb.dbInst_destroy(tie)
         odb.dbNet_destroy(old)
+    elif old is not None and len(old.getBTerms()) == 0:
+        # Synthesis named the shared constant net after the port; it still ties other pins and keeps a name
+        # of its own, or a written netlist would join it to the port again.
+        old.rename(f"scan_tie_{index}")
     scan_out.connect(net)
     inverting = "inverting" if len(flops) % 2 else "non-inverting"
     lines.append(f"chain {index}: {len(flops)} flops, {inverting}, scan_in[{index}] to scan_out[{index}]")

@@ -342,6 +342,15 @@ if lengths and max(lengths) - min(lengths) > 1:
     problems.append(f"chains unbalanced: {lengths}")
 report("scan chains", problems, f"{chain_count} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
 
+# A net named after a port but not on it: a written netlist would join the two
+problems = []
+ports = {bterm.getName() for bterm in block.getBTerms()}
+for net in block.getNets():
+    name = net.getName()
+    if name in ports and not any(bterm.getName() == name for bterm in net.getBTerms()):
+        problems.append(f"net {name} is not on the port of that name ({len(net.getITerms())} pins)")
+report("port names", problems, f"no net takes the name of one of the {len(ports)} ports without being on it")
+
 lines = []
 for name, problems, detail in results:
     lines.append(f"{'PASS' if not problems else 'FAIL'} {name}: {detail}")

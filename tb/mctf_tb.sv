@@ -1325,18 +1325,13 @@ module mctf_tb;
     foreach (rng_state[i]) repeat (4) void'(random_next(i));
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
 
-    // power-up: both resets, longer than their minimum
+    // power-up: both resets, longer than their minimum; rst_n rises after cfg_rst_n, as the
+    // specification asks at power-up
     #(clk_period * 20.5);
-    fork
-      begin
-        #(clk_period * (0.05 + 0.9 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
-        rst_n = 1;
-      end
-      begin
-        #(cfg_period * (1.05 + 0.9 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
-        cfg_rst_n = 1;
-      end
-    join
+    #(cfg_period * (1.05 + 0.9 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
+    cfg_rst_n = 1;
+    #(clk_period * (0.05 + 0.9 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
+    rst_n = 1;
     wait (core_state == LIVE && cfg_state == LIVE);
     read_lanes();
     $display("LANES %0d", lanes);
