@@ -49,7 +49,7 @@ $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/stamps/global_route
 # Detailed route
 $(eval $(call stamp,route,$(FLOW_OUT)/5_1_global_route.odb flow/detail_route.tcl $(BACKEND_SETTINGS)))
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/stamps/route
-	$(call run,5_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run,5_route,$(OPENROAD_ROUTE) flow/detail_route.tcl)
 	@grep 'Detailed-route violations' $(FLOW_OUT)/logs/5_route.log
 
 # Routed-database ECO for the last timing misses, one mode after the other; a mode with nothing to mend passes
@@ -57,13 +57,13 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/stamps/route
 $(eval $(call stamp,eco_func,$(FLOW_OUT)/5_route.odb flow/eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
 $(FLOW_OUT)/5_2_eco_func.odb: $(FLOW_OUT)/stamps/eco_func
 	$(call run,5_2_eco_func,env ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=5_2_eco_func.odb \
-	    $(OPENROAD) flow/eco.tcl)
+	    $(OPENROAD_ROUTE) flow/eco.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_2_eco_func.log
 
 $(eval $(call stamp,eco_shift,$(FLOW_OUT)/5_2_eco_func.odb flow/eco.tcl $(BACKEND_SETTINGS) $(SHIFT_SDC)))
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_shift
 	$(call run,5_3_eco_shift,env ECO_MODE=shift ECO_INPUT=5_2_eco_func.odb ECO_OUTPUT=5_eco.odb \
-	    $(OPENROAD) flow/eco.tcl)
+	    $(OPENROAD_ROUTE) flow/eco.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_3_eco_shift.log
 
 flow-eco: $(FLOW_OUT)/5_eco.odb
