@@ -35,9 +35,7 @@ set hold_margin_ps 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
-# M2 carries the pin access: with 0.35 on M2 and 0.30 on M3, detailed routing ended its first iteration with
-# 15,758 violations (5,211 M2 eolKeepOut); 0.6 and 0.5 on the same placement left 24% fewer at each tenth of it.
-set global_route_adjustment {M2 0.60 M3 0.50 M4 0.30 M5 0.15 M6 0.10 M7 0.10}
+set global_route_adjustment {M2 0.35 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
 
 # Finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

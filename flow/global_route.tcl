@@ -14,7 +14,10 @@ foreach obstruction [$block getObstructions] {
 if {$reserved == 0} { error "the reserved M7 tracks have lost their obstructions" }
 puts "Reserved M7 tracks blocked: $reserved"
 
-foreach {layer adjustment} $global_route_adjustment {
+# M2 carries the pin access: with 0.35 on M2 and 0.30 on M3, detailed routing ended its first iteration with
+# 15,758 violations (5,211 M2 eolKeepOut); 0.6 and 0.5 on the same placement left 24% fewer at each tenth of it.
+set layer_adjustments {M2 0.60 M3 0.50 M4 0.30 M5 0.15 M6 0.10 M7 0.10}
+foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
