@@ -67,6 +67,8 @@ Testbench runs
        and a weight write during traffic to an entry that the traffic does not
        use.
 
+Every run starts from both resets, and releases ``rst_n`` a random fraction of a
+``clk`` period after ``cfg_rst_n``, as the interface page asks at power-up.
 Every run that finishes a case reads ``STATUS`` afterwards and fails unless it
 is zero. Every run also fails if a ready, valid or acknowledge output changes
 other than on an edge of its own clock.
@@ -110,5 +112,22 @@ The project's own scripts cover them: the floorplan check
 (``scripts/check_floorplan.py``: starting utilization, keep-outs, pin sides,
 macro orientation, routing layers, reserved M7 tracks and scan chains), and the
 flow's ``flow/check.tcl`` (SDC names, constrained endpoints, legal macros,
-connected supplies). ``flow/check_faults.py`` plants one fault per check in a
+connected supplies). The floorplan check also fails on a net that takes a
+port's name without being on that port, which a written netlist would join to
+the port; run 2's placed database had one (``scan_out[0]``, a constant net on 21
+pins) and fails it. ``flow/check_faults.py`` plants one fault per check in a
 copy of the database or settings and requires each check to fail.
+
+Power-up order
+~~~~~~~~~~~~~~
+
+Four-state netlist runs of the bench, with its first power-up releasing
+``rst_n`` before ``cfg_rst_n``, ended with every width and weight unknown: the
+core left reset first and synchronized the register request's unknown
+power-up level, so an access with unknown address and data could be performed.
+In silicon the same order could perform a write that nobody asked for. The
+interface page now asks that ``rst_n`` stay low until ``cfg_rst_n`` has risen
+at power-up, and the bench follows it. The four-state reset check
+(``make check-reset-x``) still releases ``rst_n`` first, at both minimum
+lengths with no register request, and its control outputs are known after the
+release on the RTL and on the synthesized netlist. No RTL was changed for it.

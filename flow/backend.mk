@@ -3,6 +3,8 @@
 
 VIEW_DIR ?= build/views
 SIGNOFF_OUT ?= build/signoff/mctf
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, after a change that moves the main figures
+SIGNOFF_ARGS ?=
 export VIEW_DIR
 
 BACKEND_SETTINGS := $(FLOW_SETTINGS) flow/backend_settings.tcl flow/backend_load.tcl flow/backend_report.tcl
@@ -131,8 +133,8 @@ $(VIEW_DIR)/mctf_%.lib: $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_views.sdc flow/
 # background (nohup make -f flow/flow.mk -f flow/backend.mk flow-signoff &) and read its log.
 flow-signoff: views flow-reports
 	@mkdir -p $(FLOW_OUT)/logs
-	@echo "$(SIGNOFF) run signoff/mctf.toml --out $(SIGNOFF_OUT)  > $(FLOW_OUT)/logs/signoff.log"
-	@$(SIGNOFF) run signoff/mctf.toml --out $(SIGNOFF_OUT) > $(FLOW_OUT)/logs/signoff.log 2>&1 \
+	@echo "$(SIGNOFF) run signoff/mctf.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)  > $(FLOW_OUT)/logs/signoff.log"
+	@$(SIGNOFF) run signoff/mctf.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(FLOW_OUT)/logs/signoff.log 2>&1 \
 	    || { tail -60 $(FLOW_OUT)/logs/signoff.log; exit 1; }
 	@tail -60 $(FLOW_OUT)/logs/signoff.log
 
