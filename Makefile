@@ -26,6 +26,7 @@ check: test-model function flow-ci
 
 # Project's own checks of the targets that signoff does not measure
 own-checks: own-sim-checks own-static-checks
+own-sim-checks own-static-checks: $(FLOW_OUT)/6_final.odb
 
 # Whole rebuild to GDS and views, the sign-off run and the own checks
 signoff: flow-signoff own-checks

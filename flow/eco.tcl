@@ -38,11 +38,13 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Buffer removal, pin swaps and cloning would change nets of cells that stay where they are, so they are left out.
-# Shift has 10 ns, so only its hold is repaired.
+# Setup is mended by sizing alone: rebuffering builds its trees from the global routes, which on the routed
+# database stopped the first ECO (RSZ-0074, a route found to 1 of 4 pins). Shift has 10 ns, so only its hold is
+# repaired.
 global_route -start_incremental
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-        -verbose
+        -skip_buffering -verbose
 }
 repair_hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 detailed_placement

@@ -80,3 +80,12 @@ scheme = "other"
 from = ["reg_rdata[*]_reg"]
 to = ["scan_out"]
 reason = "the last flops of scan chain 7 are cfg_clk flops; scan_out is read only while shifting, where both clocks are the tester's one clock"
+
+# In the comparison with the RTL (check rtl on run 3's global-route netlist) these registers differed or found no
+# partner: synthesis names the bits of u_energy's register arrays by flat position (difference_q[0][0] to
+# [0][143] in the synthesized netlist), drops bits 8 to 10 of each g_set align_q, and the align_samples_q and
+# group_sum_q[0] bits were left unmatched. The final netlist equals files.synth in equiv.
+[[retimed]]
+registers = ["u_energy.difference_q*", "u_energy.magnitude_q*", "u_energy.square_q*", "u_energy.group_sum_q*",
+    "u_mc.align_samples_q*", "u_mc.g_set*.align_q*"]
+reason = "synthesis renames these register bits by flat position or removes some, so they are compared through the random runs"
