@@ -71,9 +71,13 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_shift
 flow-eco: $(FLOW_OUT)/5_eco.odb
 
 # Fill, final database, DEF and netlist
-$(eval $(call stamp,final,$(FLOW_OUT)/5_eco.odb flow/finish.tcl $(BACKEND_SETTINGS)))
+# The final stage takes the detailed route directly for now: in run 3 the ECO's detailed_route routed every net
+# again over the existing wires (751,895 violations at 60% of its first iteration) and was stopped. FINAL_INPUT=5_eco
+# puts the ECO stages back in line.
+FINAL_INPUT ?= 5_route
+$(eval $(call stamp,final,$(FLOW_OUT)/$(FINAL_INPUT).odb flow/finish.tcl $(BACKEND_SETTINGS)))
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
-	$(call run,6_final,env FINISH_INPUT=5_eco.odb $(OPENROAD) flow/finish.tcl)
+	$(call run,6_final,env FINISH_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/finish.tcl)
 
 # GDS by KLayout, with the LEF paths of the technology file counted from the DEF's folder. The SRAM fakes have
 # no layout and stay empty cells.
@@ -121,9 +125,10 @@ $(VIEW_DIR)/mctf_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(VIEW_DIR)/mctf.lef: $(FLOW_OUT)/6_final.odb flow/views.tcl flow/check_abstract.py
+$(VIEW_DIR)/mctf.lef: $(FLOW_OUT)/6_final.odb flow/views.tcl flow/open_tracks.py flow/check_abstract.py
 	@mkdir -p $(@D)
 	$(call run,views_abstract,env VIEW=abstract $(OPENROAD) flow/views.tcl)
+	$(PYTHON) flow/open_tracks.py $@
 	$(PYTHON) flow/check_abstract.py $@
 
 $(VIEW_DIR)/mctf_%.lib: $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_views.sdc flow/views.tcl
