@@ -26,6 +26,10 @@ set sram_clock_lead_ps 50
 set sram_buffer_delay_ps 20
 set sram_feed_radius_um 100
 set sram_feed_ps_per_um 0.5
+# cfg_clk's root gets delay cells until its mean latency at SS is within this of clk's
+set cfg_clock_delay_cell BUFx4_ASAP7_75t_L
+set cfg_clock_tolerance_ps 15
+set cfg_clock_max_delay_cells 24
 
 # Timing repair, in ps
 set setup_margin_ps 5

@@ -116,6 +116,31 @@ foreach entry $sram_pins {
     puts [format "SRAM clock %s: %.1f ps at slow, target %.1f ps" [get_full_name $pin] \
         [expr {[dict get $arrival clk slow] * 1e12}] $target]
 }
+# cfg_clk tree delayed to the core clock's latency
+# The cfg_clk tree is far shorter than the core's (133 ps against 346 ps at SS in run 3). In shift mode both
+# clocks come from the tester in phase, and sign-off then missed hold by up to 141 ps at SS on 661 paths from
+# cfg_clk flops into clk flops and on scan_out[7]. In the functional mode the clocks are asynchronous and the
+# register port's budgets follow the mean arrival, so a delay at the cfg_clk root costs nothing there.
+lassign [::clock_arrival::measure cfg_clk] name pins cfg_means
+set cfg_gap_ps [expr {([dict get $means slow] - [dict get $cfg_means slow]) * 1e12}]
+puts [format "cfg_clk mean %.1f ps, clk mean %.1f ps at slow" [expr {[dict get $cfg_means slow] * 1e12}] \
+    [expr {[dict get $means slow] * 1e12}]]
+set port_net [[$block findBTerm cfg_clk] getNet]
+set delay_cells 0
+while {$cfg_gap_ps > $cfg_clock_tolerance_ps && $delay_cells < $cfg_clock_max_delay_cells} {
+    insert_buffer -buffer_cell $cfg_clock_delay_cell -net [get_nets [$port_net getName]] \
+        -buffer_name cfg_clk_delay_$delay_cells -net_name cfg_clk_delay_$delay_cells
+    incr delay_cells
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure cfg_clk] name pins cfg_means
+    set cfg_gap_ps [expr {([dict get $means slow] - [dict get $cfg_means slow]) * 1e12}]
+}
+puts [format "cfg_clk delayed by %d %s cells: mean %.1f ps at slow, %.1f ps short of clk" $delay_cells \
+    $cfg_clock_delay_cell [expr {[dict get $cfg_means slow] * 1e12}] $cfg_gap_ps]
+if {$cfg_gap_ps > $cfg_clock_tolerance_ps} { error "cfg_clk is still $cfg_gap_ps ps short of clk" }
+detailed_placement
+estimate_parasitics -placement
+
 write_db $out_dir/4_1_tree.odb
 report_stage "4_cts before repair" $report_dir/4_cts_tree.txt
 
