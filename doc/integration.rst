@@ -67,7 +67,9 @@ Clocks and resets
 Every path between them is bounded in the SDC by a maximum delay of one core
 period and is not timed for hold, because the register port crosses by a
 four-phase handshake with held data. The reset pins are asynchronous inputs,
-synchronized inside the block. Their minimum lengths are in the interface page.
+synchronized inside the block. Their minimum lengths are in the interface page,
+and so is the one order that the block asks for: at power-up ``rst_n`` stays low
+until ``cfg_rst_n`` has risen.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The timing views carry the clock latency of the routed tree, so the top's
@@ -82,3 +84,11 @@ inverted output, so a chain inverts the data once per flop; the chain lengths
 and their inversion parity are written by the flow into
 ``build/flow/scan_chains.txt``. The reset synchronizers and the cross-clock
 synchronizers are not on the chains.
+
+In shift the tester drives ``clk`` and ``cfg_clk`` in phase, so paths between the
+two domains are timed there. In run 3 the ``cfg_clk`` tree (141 ps at SS) is far
+shorter than the ``clk`` tree (320 ps), and paths from ``cfg_clk`` flops into
+``clk`` flops miss hold by up to 141 ps at SS, as does ``scan_out[7]``, whose chain
+ends on ``cfg_clk`` flops. Until the trees are balanced, the top should skew the
+tester's ``cfg_clk`` late by about 200 ps during scan, or treat those paths as
+open (``signoff/pending``).

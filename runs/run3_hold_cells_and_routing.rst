@@ -103,3 +103,77 @@ Global route after repair::
 The global-route database holds 54,432 cells: 4,252 HB4xp67, 5,973 scan flops,
 138 clock gates and 3,101 taps. The clock latency at SS is 346.4 ps on average
 for ``clk`` (spread 64.2 ps) and 147.2 ps for ``cfg_clk``.
+
+Detailed route
+--------------
+
+``flow/detail_route.tcl`` on 12 threads converged to no violation in 67.7
+minutes (peak 19.7 GB)::
+
+  iteration 0   12,801 violations   19.7 min
+  iteration 1    1,369
+  iteration 2      800
+  ...                17
+  last               0
+
+Routed ECO, stopped
+-------------------
+
+The functional ECO stage (``flow/eco.tcl``) first stopped in setup repair on
+``RSZ-0074`` (a tree built from global routes that reached 1 of 4 pins); setup
+repair there is now by sizing alone. With extracted parasitics it found setup
+WNS -14.6 ps (TNS -58.6 ps) and fast hold +1.7 ps, could not improve the setup
+by sizing, added hold buffers at 65 endpoints and marked 501 nets for routing.
+Its ``detailed_route`` then routed every net again over the existing wires,
+with 751,895 violations at 60% of its first iteration, and was stopped. The
+cause is not found. The final stage takes the detailed route directly
+(``FINAL_INPUT = 5_route`` in ``flow/backend.mk``), so the ECO changes are not
+in the final database.
+
+Final database and sign-off
+---------------------------
+
+Stage reports with extracted parasitics (``make flow-reports``)::
+
+  6_final, mode func
+  slow  setup WNS    -14.6 ps  TNS      -58.6 ps
+  slow  hold  WNS      8.8 ps  TNS        0.0 ps
+  fast  setup WNS    217.4 ps  TNS        0.0 ps
+  fast  hold  WNS      1.7 ps  TNS        0.0 ps
+  6_final, mode shift
+  slow  hold  WNS      2.4 ps
+  fast  hold  WNS     10.2 ps
+
+The flow's shift report holds ``scan_en`` at 1 by case analysis, which turns
+off the D-pin hold checks of the scan flops. ``signoff`` times them (the same
+paths capture in a scan capture cycle) and finds what the flow did not::
+
+  OPEN  slack        29 of 36 items passed
+    fail setup/func/SS: -0.014574 ns, u_energy.square_q[0][64]_reg/QN to
+         u_energy.group_sum_q[1][16]_reg/D; 11 of 12794 endpoints miss
+    fail hold/shift/SS: -0.14073 ns, u_regs.capture_data_q[6]_reg/QN to
+         u_strength.g_entry[6].weight_q[6]_reg/D; 661 of 12791 endpoints miss
+    fail output_hold/shift/SS: -0.078203 ns, reg_rdata[26]_reg/QN to scan_out[7]
+
+The shift misses come from the clock trees: the launching ``cfg_clk`` flop is
+clocked at 130 ps and the capturing ``clk`` flop at 350 ps at SS. The whole
+``signoff`` run (``make signoff``, recorded in ``runs/signoff.csv``) failed
+only on rows of the earlier runs left in the pending list; run again with the
+pending list of run 3 it ended ``SIGNOFF OPEN mctf (not signed off): 28 passed;
+open: slack; not applicable: frozen, antenna, rebuilt, levels, faults``: DRC 0 (13,214 markers in rules that stock blocks break too, not
+judged), LVS by connectivity (the kit has no LVS deck), no antenna rule in the
+kit, static IR drop 2.31% (16.2 mV) at the 590 feed points a rail, the largest
+clock slew 38.2 ps, clock skew 62.9 ps, port skew 35.6 ps. Die 163.544 x
+110.430 um (18,060 um2), core 16,886 um2, 51,321 placed cells, 7,145.3 um2 of
+cells, 277,083 um of wire.
+
+Own checks on the final database (``make own-checks``): SLVT 0 of 51,321
+cells; 5,648 of 5,983 flops behind clock gates (94.40%); all eight chains shift
+at their stitched lengths (747 x 5, 746 x 3); the four-state reset check
+passes on the RTL and the synthesized netlist; standard-cell power at TT with
+routed parasitics: workload 20.460 mW, idle 2.702 mW (13.2%), one block in
+eight 5.072 mW (24.8%); no toggle on the multiplier and squarer operands in
+the idle run.
+
+.. image:: final_run3.png
+   :width: 100%

@@ -49,3 +49,28 @@ clocks are ideal.
      - 0
      - 15,758 (iteration 0)
      - 7,339.9
+   * - 3
+     - clock tree
+     - -27.9
+     - -143.9
+     - +4.4 (FF)
+     -
+     - not run
+     - 7,174.4
+   * - 3
+     - global route
+     - -42.0
+     - -925.5
+     - +7.2 (FF)
+     - 0
+     - not run
+     - 7,235.7
+   * - 3
+     - detailed route, final, sign-off
+     - -14.6
+     - -58.6
+     - +1.7 (FF, func); -140.7 (SS, shift)
+     - 0
+     - 0 router, 0 deck
+     - 7,145.3 (sign-off count)
+

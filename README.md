@@ -8,7 +8,7 @@ bit-exact with the reference model in `model/`. It is hardened as one flat
 ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and about 46,000
 standard cells at 16 lanes.
 
-![placed mctf](runs/place_run1.png)
+![mctf, final layout of run 3](runs/final_run3.png)
 
 The RTL is frozen: a change to `rtl/` now needs a reason from a report, a
 review or a failing test. The specification is in `doc/` (`specification.rst`, `interface.rst`,
@@ -16,30 +16,36 @@ review or a failing test. The specification is in `doc/` (`specification.rst`, `
 
 ## Targets and results
 
+Figures of run 3 (`runs/run3_hold_cells_and_routing.rst`), the whole `make signoff` on the routed, filled
+database, unless another run is named.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block time at 16 lanes (`bench_block_cycles`) | at most 17 cycles | 17.00 | testbench `workload` |
 | Latency, last current row to first filtered row | at most 15 cycles | 13 | testbench `workload` |
 | Lanes | 8 to 16 | 16 | `mctf_pkg` |
-| Cells | about 52,000 (limit 1.5 x 104,000) | 46,185 at synthesis | run 1 |
-| Starting utilization | 53% | 53.14% | run 1, floorplan check |
-| Outline | 1.5:1, wider than tall | core 159.192 x 106.110 um, die 163.544 x 110.430 um | run 1 |
-| Setup at SS, functional, placed | within 5% of 941 ps | WNS -16.0 ps, TNS -42.2 ps (ideal clocks) | run 1 |
-| Setup and hold after the clock tree, functional | no violation | setup WNS -27.9 ps, hold WNS +9.8 ps at FF | run 2 |
-| Setup and hold after global route, functional | no violation | setup WNS -44.5 ps (TNS -984.9 ps), hold +9.7 ps at FF, overflow 0 | run 2 |
-| Hold in shift mode | no violation | -113.2 ps at FF after global route | run 2 |
-| Clock-pin slew | at most 60 ps at TT | 57.2 ps at SS after global route | run 2 |
-| Detailed route, DRC, LVS, sign-off in both modes | clean | detailed route stopped with 15,758 violations; no GDS yet | run 2 |
-| Static IR drop | 3% per rail | not yet measured | |
-| SLVT share | at most 32% of cells | 0% at placement (LVT only) | run 1 |
-| Flops behind clock gates | at least 90% | 94.4% at synthesis | synthesized netlist |
-| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | not yet measured | |
-| Mutants | 26 of 30, 14 of 20 in control | passed (survivors listed in `doc/verification.rst`) | `make function` |
-| Coverage | 90% of lines and branches | passed | `make function` |
+| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 51,321 placed (taps and fill aside) | run 3 |
+| Starting utilization | 53% | 53.14% | floorplan check |
+| Outline | 1.5:1, wider than tall | die 163.544 x 110.430 um (18,060 um2), core 159.192 x 106.110 um | run 3 |
+| Setup at SS, functional | no violation | WNS -14.6 ps, TNS -58.6 ps, 11 endpoints | run 3, signoff `slack` |
+| Hold, functional | no violation | +1.7 ps at FF, +8.8 ps at SS | run 3, stage report |
+| Hold in shift mode | no violation | -140.7 ps at SS on 661 paths from `cfg_clk` into `clk` flops; `scan_out[7]` -78.2 ps | run 3, signoff `slack` |
+| Detailed route | no violation | 0 after 67.7 min on 12 threads | run 3 |
+| DRC, LVS, antennas | clean | DRC 0 (stock-block rules aside), LVS by connectivity passes, no antenna rule in the kit | run 3, signoff |
+| Clock slew | at most 60 ps at TT | largest 38.2 ps (signoff `clocks`) | run 3 |
+| Static IR drop | 3% | 2.31% (16.2 mV) at the top's M8 crossings | run 3, signoff `ir` |
+| SLVT share | at most 32% of cells | 0 of 51,321 | `make check-vt` |
+| Flops behind clock gates | at least 90% | 94.40% (5,648 of 5,983) | `make check-gating` |
+| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 13.2% and 24.8% of 20.46 mW (TT, routed parasitics) | `make check-power` |
+| Multiplier and squarer operand toggles, idle | none | 0 | `make check-idle-toggles` |
+| Scan shift | all eight chains | 747 x 5 and 746 x 3 flops shift through | `make check-scan` |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7%, 95.0% in control (survivors in `doc/verification.rst`) | signoff `mutants` |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff `coverage` |
 
-The block is **not signed off**. Detailed routing has not converged yet, so
-there is no routed database, GDS or whole `signoff` run; each open item is
-listed with its figure in `signoff/pending`.
+The block is **not signed off**: the last whole `signoff` run ends `SIGNOFF OPEN`, with the setup miss at SS and
+the shift-mode hold misses between the clocks as the only failing items, each in `signoff/pending` with its
+figure. The routed ECO stage (`flow/eco.tcl`) that should mend the setup and hold misses rerouted every net
+and was stopped, so the final database is the detailed route filled, without an ECO.
 
 ## Tools
 
@@ -56,6 +62,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make flow-place` | Synthesis, floorplan, scan swap and placement into `build/flow` |
 | `make flow-global-route` | The clock tree and global route after placement |
-| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks (`make own-checks`) |
+| `make flow-route` | Detailed route (pinned at 12 threads; 68 minutes in run 3) |
+| `make views` | Hand-off views in `build/views`: GDS, LEF abstract with the reserved M7 tracks open, netlist, SDC of both modes, Liberty and SPEF for each corner, each corner in a session of its own |
+| `make own-checks` | The project's own checks on the final database: scan shift, four-state reset, power ratios, idle operand toggles, SLVT share, clock gating, IR source points and the two arithmetic proofs |
+| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; about two and a half hours from a clean checkout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout.
