@@ -103,6 +103,14 @@ checks. The first draw after the bench passed left two survivors.
   has passed the rule every later read of that block passes it too, and the
   fill moving on to the next row passes it as well. We found no input that
   tells the two apart and take the mutant as equivalent. It stays listed here.
+- Bit 1 of a constant inverted in a Yosys ``$memwr_v2`` of ``u_window.pointer_q``
+  (survivor 20 in the whole sign-off run of run 3, a draw that the earlier runs
+  did not make). The constant is most likely the reset value 0 of a slot's row
+  pointer, which becomes 2. From reading the RTL, a slot's pointer is only
+  compared while one of its tags is valid, reset clears the tags, and the fill
+  writes the pointer with the first row that it stores. No test or proof backs
+  this yet, so the mutant stays a listed survivor until a test (a read that
+  races the first fill write after a reset) or a proof settles it.
 
 Own checks
 ----------
