@@ -86,9 +86,8 @@ and their inversion parity are written by the flow into
 synchronizers are not on the chains.
 
 In shift the tester drives ``clk`` and ``cfg_clk`` in phase, so paths between the
-two domains are timed there. In run 3 the ``cfg_clk`` tree (141 ps at SS) is far
-shorter than the ``clk`` tree (320 ps), and paths from ``cfg_clk`` flops into
-``clk`` flops miss hold by up to 141 ps at SS, as does ``scan_out[7]``, whose chain
-ends on ``cfg_clk`` flops. Until the trees are balanced, the top should skew the
-tester's ``cfg_clk`` late by about 200 ps during scan, or treat those paths as
-open (``signoff/pending``).
+two domains are timed there. The ``cfg_clk`` root is delayed after the tree to the
+mean latency of ``clk`` (342 ps against 320 ps at SS in run 4). Run 4 still
+misses shift hold by up to 32 ps at SS on 34 paths from ``u_regs.read_data_q``
+(``clk``) into ``reg_rdata`` (``cfg_clk``); these stay open in
+``signoff/pending``.

@@ -73,4 +73,11 @@ clocks are ideal.
      - 0
      - 0 router, 0 deck
      - 7,145.3 (sign-off count)
-
+   * - 4
+     - detailed route, final, sign-off
+     - -15.4
+     - -54.9
+     - -3.0 (FF, func); -32.1 (SS, shift)
+     - 0
+     - 0 router
+     - 7,229.1 (flow count)
