@@ -85,13 +85,14 @@ $(FLOW_OUT)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	        $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	        $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	    --reference-dir $(FLOW_OUT)
 
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def $(FLOW_OUT)/objects/klayout.lyt
 	$(call run,6_gds,env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=mctf -rd in_def=$< \
-	    -rd in_files=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds -rd seal_file= -rd out_file=$@ \
+	    -rd in_files='$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds' -rd seal_file= -rd out_file=$@ \
 	    -rd tech_file=$(FLOW_OUT)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@grep -E 'ERROR|WARNING' $(FLOW_OUT)/logs/6_gds.log | sort | uniq -c
 

@@ -17,6 +17,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells $setup_vt_cells]
 
 # The repair stages leave the scan enable free, so that its net is buffered and the shift paths get hold repair
 # too. Its setup is left out there: the functional budget was written for a constant, and shift gives it 4 ns.
@@ -33,4 +34,13 @@ proc repair_hold {args} {
     unset_dont_use $cells
     repair_timing -hold -hold_margin $::hold_margin_ps {*}$args
     set_dont_use $cells
+}
+
+# Setup repair with the SLVT cells, which stay barred from every other repair. The general bars (the *xp* cells
+# and the rest) hold for SLVT too.
+proc repair_setup {args} {
+    unset_dont_use [get_lib_cells $::setup_vt_cells]
+    set_dont_use $::dont_use_cells
+    repair_timing -setup -setup_margin $::setup_margin_ps {*}$args
+    set_dont_use [get_lib_cells $::setup_vt_cells]
 }

@@ -11,6 +11,10 @@ proc corner_libs {corner} {
         $dir/asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
         $dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib \
         $dir/asap7sc7p5t_SIMPLE_LVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_AO_SLVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz \
+        $dir/asap7sc7p5t_OA_SLVT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SIMPLE_SLVT_${corner}_nldm_211120.lib.gz \
         {*}$::macro_libs]
 }
 array set corner_code {slow SS fast FF typical TT}
@@ -33,15 +37,14 @@ set cfg_clock_max_delay_cells 24
 
 # Timing repair, in ps
 set setup_margin_ps 5
+# SLVT combinational cells, barred from every step but setup repair. Run 4 missed setup by 15.4 ps at SS on the
+# energy tree (square_q into group_sum_q) with LVT alone, and repair at global route stopped at -42 ps. The
+# specification allows up to 32% SLVT cells.
+set setup_vt_cells {*_ASAP7_75t_SL}
 set hold_margin_ps 10
 # The platform's *xp* ban covers the delay cells too. Freed for hold repair alone, they took the clock-tree
 # stage's hold repair from 6,604 BUFx2 cells to 4,002 HB4xp67 cells (+4.3% area against +5.1%).
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Routing
-set global_route_adjustment {M2 0.35 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
-
 # Finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set gds_lefs [concat [list $tech_lef $cell_lef] $macro_lefs]
-set cell_gds $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds

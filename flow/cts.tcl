@@ -146,7 +146,7 @@ report_stage "4_cts before repair" $report_dir/4_cts_tree.txt
 
 # Timing repair at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+repair_setup -repair_tns 100 -verbose
 repair_hold -verbose
 detailed_placement
 check_placement -verbose

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 # repaired.
 global_route -start_incremental
 if {$mode eq "func"} {
-    repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+    repair_setup -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
         -skip_buffering -verbose
 }
 repair_hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose

@@ -4,6 +4,7 @@ set out_dir $::env(FLOW_OUT)
 
 read_lef $tech_lef
 read_lef $cell_lef
+read_lef $slvt_lef
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 read_verilog $out_dir/1_synth.v

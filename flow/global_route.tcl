@@ -33,7 +33,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+repair_setup -repair_tns 100 -verbose
 repair_hold -verbose
 global_route -start_incremental
 detailed_placement

@@ -6,7 +6,7 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lefs = [os.path.join(platform, "lef", name) for name in (
-    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeregfile_128x64.lef", "fakeregfile_64x64.lef", "fakeram7_256x32.lef")]
 
 options = pya.LoadLayoutOptions()

@@ -4,6 +4,8 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+# SLVT cells are in the database for setup repair alone (see the back-end settings); synthesis maps to LVT.
+set slvt_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}
 set slow_libs [list \

@@ -8,6 +8,9 @@ set mode shift
 set ::clock_tree_built 1
 source [file dirname [info script]]/backend_load.tcl
 source [file dirname [info script]]/backend_report.tcl
+# With scan_en held at 1, OpenSTA drops the hold checks at the scan flops' D pins, which sign-off times in shift:
+# run 4 missed them by up to 32.1 ps (u_regs.read_data_q into the reg_rdata flops). Repair leaves scan_en free.
+free_scan_enable
 
 estimate_parasitics -placement
 report_stage "4_2_shift_hold before repair" $report_dir/4_2_shift_hold_before.txt
