@@ -48,6 +48,13 @@ $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/stamps/global_route
 	@grep -E 'Total|overflow' $(FLOW_OUT)/logs/5_1_global_route.log | tail -4
 	@cat $(FLOW_OUT)/reports/5_1_global_route.txt
 
+# Congestion map of the global route
+$(FLOW_OUT)/reports/5_1_congestion.png $(FLOW_OUT)/reports/5_1_congestion_map.txt &: $(FLOW_OUT)/5_1_global_route.odb \
+    flow/congestion_map.py
+	$(call run,5_1_congestion_map,$(OPENROAD_PYTHON) flow/congestion_map.py $< $(FLOW_OUT)/reports/5_1_congestion.png \
+	    $(FLOW_OUT)/reports/5_1_congestion_map.txt)
+	@cat $(FLOW_OUT)/reports/5_1_congestion_map.txt
+
 # Detailed route
 $(eval $(call stamp,route,$(FLOW_OUT)/5_1_global_route.odb flow/detail_route.tcl $(BACKEND_SETTINGS)))
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/stamps/route
@@ -56,16 +63,24 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/stamps/route
 
 # Routed-database ECO for the last timing misses, one mode after the other; a mode with nothing to mend passes
 # the database on unchanged
-$(eval $(call stamp,eco_func,$(FLOW_OUT)/5_route.odb flow/eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
+$(FLOW_OUT)/objects/5_route.spef: $(FLOW_OUT)/5_route.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	$(call run,5_route_extract,env EXTRACT_INPUT=5_route.odb EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl)
+
+$(eval $(call stamp,eco_func,$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/objects/5_route.spef flow/eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
 $(FLOW_OUT)/5_2_eco_func.odb: $(FLOW_OUT)/stamps/eco_func
-	$(call run,5_2_eco_func,env ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=5_2_eco_func.odb \
-	    $(OPENROAD_ROUTE) flow/eco.tcl)
+	$(call run,5_2_eco_func,env ECO_MODE=func ECO_INPUT=5_route.odb ECO_SPEF=$(FLOW_OUT)/objects/5_route.spef \
+	    ECO_OUTPUT=5_2_eco_func.odb $(OPENROAD_ROUTE) flow/eco.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_2_eco_func.log
 
-$(eval $(call stamp,eco_shift,$(FLOW_OUT)/5_2_eco_func.odb flow/eco.tcl $(BACKEND_SETTINGS) $(SHIFT_SDC)))
+$(FLOW_OUT)/objects/5_2_eco_func.spef: $(FLOW_OUT)/5_2_eco_func.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	$(call run,5_2_eco_func_extract,env EXTRACT_INPUT=5_2_eco_func.odb EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl)
+
+$(eval $(call stamp,eco_shift,$(FLOW_OUT)/5_2_eco_func.odb $(FLOW_OUT)/objects/5_2_eco_func.spef flow/eco.tcl $(BACKEND_SETTINGS) $(SHIFT_SDC)))
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_shift
-	$(call run,5_3_eco_shift,env ECO_MODE=shift ECO_INPUT=5_2_eco_func.odb ECO_OUTPUT=5_eco.odb \
-	    $(OPENROAD_ROUTE) flow/eco.tcl)
+	$(call run,5_3_eco_shift,env ECO_MODE=shift ECO_INPUT=5_2_eco_func.odb ECO_SPEF=$(FLOW_OUT)/objects/5_2_eco_func.spef \
+	    ECO_OUTPUT=5_eco.odb $(OPENROAD_ROUTE) flow/eco.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_3_eco_shift.log
 
 flow-eco: $(FLOW_OUT)/5_eco.odb
@@ -99,8 +114,8 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def $(FLOW_OUT)/objects/klayout.lyt
 $(FLOW_OUT)/6_final.png: $(FLOW_OUT)/6_final.def flow/image.py
 	$(call run,6_image,$(KLAYOUT) -zz -r flow/image.py -rd def=$< -rd image=$@)
 
-# Reports of the routed and final databases with extracted parasitics, in both modes
-flow-reports: $(FLOW_OUT)/6_final.odb
+# Reports of the routed and final databases with extracted parasitics, in both modes, and the congestion map
+flow-reports: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/5_1_congestion.png
 	$(call mode_report,6_final,func)
 	$(call mode_report,6_final,shift)
 	@cat $(FLOW_OUT)/reports/6_final_func.txt $(FLOW_OUT)/reports/6_final_shift.txt

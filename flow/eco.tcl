@@ -1,4 +1,5 @@
 # Timing ECO on the routed database in one mode: repair with extracted parasitics, then reroute the touched nets
+# Both modes leave scan_en free, as the repair stages before routing do.
 set stage_input $::env(ECO_INPUT)
 set stage_output $::env(ECO_OUTPUT)
 set mode $::env(ECO_MODE)
@@ -6,20 +7,10 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/backend_load.tcl
 source [file dirname [info script]]/backend_report.tcl
 set block [ord::get_db_block]
-if {$mode eq "func"} { free_scan_enable }
+free_scan_enable
 set stage [file rootname $stage_output]
 
-proc extract {name} {
-    global out_dir rcx_rules
-    extract_parasitics -ext_model_file $rcx_rules
-    set spef $out_dir/objects/$name.spef
-    file mkdir [file dirname $spef]
-    write_spef $spef
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
-}
-
-define_process_corner -ext_model_index 0 X
-extract ${stage}_before
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 report_stage "$stage before" $report_dir/${stage}_before.txt
 
 set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
@@ -80,6 +71,10 @@ puts "ECO: detailed-route violations $violations"
 
 # The database is written before extraction, which drops the router's patches
 write_db $out_dir/$stage_output
-extract ${stage}_after
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set spef $out_dir/objects/${stage}_after.spef
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
 report_stage $stage $report_dir/$stage.txt
 record_run $stage [dict create drc $violations]
