@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/sim.mk
 include scripts/static.mk
+include scripts/faults.mk
 
 .PHONY: cases test-model function check signoff own-checks
 
@@ -28,5 +29,8 @@ check: test-model function flow-ci
 own-checks: own-sim-checks own-static-checks
 own-sim-checks own-static-checks: $(FLOW_OUT)/6_final.odb
 
+# Planted faults start from the own checks' activity files and SPEF
+own-check-faults: own-checks
+
 # Whole rebuild to GDS and views, the sign-off run and the own checks
-signoff: flow-signoff own-checks
+signoff: flow-signoff own-checks own-check-faults

@@ -126,6 +126,18 @@ the port; run 2's placed database had one (``scan_out[0]``, a constant net on 21
 pins) and fails it. ``flow/check_faults.py`` plants one fault per check in a
 copy of the database or settings and requires each check to fail.
 
+``scripts/own_faults.py`` (target ``own-check-faults`` in ``scripts/faults.mk``)
+does the same for the checks of ``scripts/static.mk`` and ``scripts/sim.mk``.
+It plants twelve faults in copies of the final database, the synthesized
+netlist, the sources table, the activity files and the proof references, and
+each check must fail with the text that names its fault. It starts from the
+activity files and SPEF that ``own-checks`` left, so it runs after them. On run
+4's outputs all twelve were caught in about five minutes, with one thread for
+each check. The table with one feed point moved passed ``ir-sources`` at first:
+the check wrote the new table over it and passed, although the sign-off's IR
+run had already read the old one. It now fails whenever the table that it
+writes differs from the one that it finds.
+
 Power-up order
 ~~~~~~~~~~~~~~
 
