@@ -86,10 +86,8 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_shift
 flow-eco: $(FLOW_OUT)/5_eco.odb
 
 # Fill, final database, DEF and netlist
-# The final stage takes the detailed route directly for now: in run 3 the ECO's detailed_route routed every net
-# again over the existing wires (751,895 violations at 60% of its first iteration) and was stopped. FINAL_INPUT=5_eco
-# puts the ECO stages back in line.
-FINAL_INPUT ?= 5_route
+# FINAL_INPUT=5_route takes the detailed route without the ECOs.
+FINAL_INPUT ?= 5_eco
 $(eval $(call stamp,final,$(FLOW_OUT)/$(FINAL_INPUT).odb flow/finish.tcl $(BACKEND_SETTINGS)))
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
 	$(call run,6_final,env FINISH_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/finish.tcl)
