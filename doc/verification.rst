@@ -105,12 +105,22 @@ checks. The first draw after the bench passed left two survivors.
   tells the two apart and take the mutant as equivalent. It stays listed here.
 - Bit 1 of a constant inverted in a Yosys ``$memwr_v2`` of ``u_window.pointer_q``
   (survivor 20 in the whole sign-off run of run 3, a draw that the earlier runs
-  did not make). The constant is most likely the reset value 0 of a slot's row
-  pointer, which becomes 2. From reading the RTL, a slot's pointer is only
-  compared while one of its tags is valid, reset clears the tags, and the fill
-  writes the pointer with the first row that it stores. No test or proof backs
-  this yet, so the mutant stays a listed survivor until a test (a read that
-  races the first fill write after a reset) or a proof settles it.
+  did not make). Yosys turns the reset and fill assignments of each slot's
+  pointer into two write ports, and the constant is the data of slot 3's reset
+  port (pin ``DATA``, bit 1 of 6), so slot 3's row pointer resets to 2 instead
+  of 0. The mutant is equivalent. A pointer is only compared while one of its
+  slot's tags is valid, reset clears both tags, and a new tag becomes valid on
+  the same edge as the fill's write of row 0, which sets the pointer to 1. A
+  copy of ``mctf_window`` with this reset value passed all eleven runs from zero,
+  all-ones and random starts. We then proved a miter of ``mctf_window`` against
+  that copy with sby (``abc pdr``), from an all-zero and from an all-ones start,
+  with ``rst`` and every other input free. The register files were stubbed and
+  their pins compared along with the outputs, and the seven clock gates were
+  taken as clock enables. The same miter with slot 3's fill write one row ahead
+  fails at step 365, so it does see the pointer. In the current draw
+  ``signoff``'s own proof settles the mutant as well and records it as
+  equivalent, but only after 11.5 s of its 13 s CPU allowance. The miter was run
+  on a scratch copy and is not kept under ``formal/``.
 
 Own checks
 ----------
