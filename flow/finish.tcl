@@ -3,7 +3,9 @@ set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) 
 set ::clock_tree_built 1
 source [file dirname [info script]]/backend_load.tcl
 
-# The kit's DRC deck wants every row filled
+# The kit's DRC deck wants every row filled. Gaps beside SLVT cells take SLVT fillers, or the placer stops
+# (DPL-0050 for the SLVTN implant).
+lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
