@@ -61,15 +61,15 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/stamps/route
 	$(call run,5_route,$(OPENROAD_ROUTE) flow/detail_route.tcl)
 	@grep 'Detailed-route violations' $(FLOW_OUT)/logs/5_route.log
 
-# Routed-database ECO for the last timing misses, one mode after the other; a mode with nothing to mend passes
-# the database on unchanged
+# Routed-database ECO for the last timing misses, one mode after the other, with one detailed route at the end.
+# A mode with nothing to mend passes the database on unchanged.
 $(FLOW_OUT)/objects/5_route.spef: $(FLOW_OUT)/5_route.odb flow/extract.tcl
 	@mkdir -p $(@D)
 	$(call run,5_route_extract,env EXTRACT_INPUT=5_route.odb EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl)
 
 $(eval $(call stamp,eco_func,$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/objects/5_route.spef flow/eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
 $(FLOW_OUT)/5_2_eco_func.odb: $(FLOW_OUT)/stamps/eco_func
-	$(call run,5_2_eco_func,env ECO_MODE=func ECO_INPUT=5_route.odb ECO_SPEF=$(FLOW_OUT)/objects/5_route.spef \
+	$(call run,5_2_eco_func,env ECO_MODE=func ECO_ROUTE=0 ECO_INPUT=5_route.odb ECO_SPEF=$(FLOW_OUT)/objects/5_route.spef \
 	    ECO_OUTPUT=5_2_eco_func.odb $(OPENROAD_ROUTE) flow/eco.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_2_eco_func.log
 
@@ -79,7 +79,7 @@ $(FLOW_OUT)/objects/5_2_eco_func.spef: $(FLOW_OUT)/5_2_eco_func.odb flow/extract
 
 $(eval $(call stamp,eco_shift,$(FLOW_OUT)/5_2_eco_func.odb $(FLOW_OUT)/objects/5_2_eco_func.spef flow/eco.tcl $(BACKEND_SETTINGS) $(SHIFT_SDC)))
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_shift
-	$(call run,5_3_eco_shift,env ECO_MODE=shift ECO_INPUT=5_2_eco_func.odb ECO_SPEF=$(FLOW_OUT)/objects/5_2_eco_func.spef \
+	$(call run,5_3_eco_shift,env ECO_MODE=shift ECO_ROUTE=1 ECO_INPUT=5_2_eco_func.odb ECO_SPEF=$(FLOW_OUT)/objects/5_2_eco_func.spef \
 	    ECO_OUTPUT=5_eco.odb $(OPENROAD_ROUTE) flow/eco.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_3_eco_shift.log
 

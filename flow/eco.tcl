@@ -1,8 +1,10 @@
 # Timing ECO on the routed database in one mode: repair with extracted parasitics, then reroute the touched nets
-# Both modes leave scan_en free, as the repair stages before routing do.
+# Both modes leave scan_en free, as the repair stages before routing do. Only the last mode's session routes
+# (ECO_ROUTE=1): each detailed_route on this block takes about as long as the first one.
 set stage_input $::env(ECO_INPUT)
 set stage_output $::env(ECO_OUTPUT)
 set mode $::env(ECO_MODE)
+set route [expr {$::env(ECO_ROUTE) eq "1"}]
 set ::clock_tree_built 1
 source [file dirname [info script]]/backend_load.tcl
 source [file dirname [info script]]/backend_report.tcl
@@ -17,48 +19,60 @@ set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_worst [sta::worst_slack_scene [sta::find_scene fast] min]
 if {$setup_worst >= 0 && $hold_worst >= 0} {
     puts "ECO: nothing to mend in $mode"
+} else {
+    # Cells as routed
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    # Repair
+    # Buffer removal, pin swaps and cloning would change nets of cells that stay where they are, so they are left
+    # out. Setup is mended by sizing and Vt alone: rebuffering builds its trees from the global routes, which on the
+    # routed database stopped the first ECO (RSZ-0074, a route found to 1 of 4 pins). Shift has 10 ns, so only its
+    # hold is repaired.
+    global_route -start_incremental
+    if {$mode eq "func"} {
+        repair_setup -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+    }
+    repair_hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+    detailed_placement
+    check_placement -verbose
+
+    # Nets of new, resized and moved cells lose their wires and get new guides
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO: [dict size $touched] nets to route again in $mode"
+    global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+}
+
+# Nets left without wires, by this session or an earlier one
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "ECO: $unrouted nets without wires"
+if {!$route || $unrouted == 0} {
     write_db $out_dir/$stage_output
+    record_run $stage [dict create unrouted $unrouted]
     exit
 }
 
-# Cells as routed
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Repair
-# Buffer removal, pin swaps and cloning would change nets of cells that stay where they are, so they are left out.
-# Setup is mended by sizing alone: rebuffering builds its trees from the global routes, which on the routed
-# database stopped the first ECO (RSZ-0074, a route found to 1 of 4 pins). Shift has 10 ns, so only its hold is
-# repaired.
-global_route -start_incremental
-if {$mode eq "func"} {
-    repair_setup -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-        -skip_buffering -verbose
-}
-repair_hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-detailed_placement
-check_placement -verbose
-
-# Nets of new, resized and moved cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 
 set violations 0
