@@ -36,7 +36,19 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
         repair_setup -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
     }
     repair_hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+
+    # Only new and resized cells move in legalization. With every cell free, run 5's ECO moved flops on the scan
+    # enable's nets, and the router then stopped on DRT-1231 at an untouched flop's SE pin.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
     detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
     # Nets of new, resized and moved cells lose their wires and get new guides
@@ -53,37 +65,7 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
             dict set touched [$net getName] $net
         }
     }
-
-    # The router gives a cell beside a changed one new pin access, which its old wires can miss: run 5's first
-    # ECO stopped on DRT-1231 at an untouched flop's SE pin. The nets of cells in the same row within reach of a
-    # changed cell, and in the rows above and below it, are routed again too.
-    set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set spans {}
-    foreach inst $changed {
-        set box [$inst getBBox]
-        foreach offset [list 0 $row_height -$row_height] {
-            dict lappend spans [expr {[$box yMin] + $offset}] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-        }
-    }
-    set neighbours 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {![dict exists $spans [$box yMin]]} continue
-        foreach span [dict get $spans [$box yMin]] {
-            lassign $span low high
-            if {[$box xMax] < $low || [$box xMin] > $high} continue
-            incr neighbours
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                dict set touched [$net getName] $net
-            }
-            break
-        }
-    }
-    puts "ECO: [llength $changed] cells changed, $neighbours cells beside them"
+    puts "ECO: [llength $changed] cells changed"
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
