@@ -94,7 +94,7 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_
 
 # GDS by KLayout, with the LEF paths of the technology file counted from the DEF's folder. The SRAM fakes have
 # no layout and stay empty cells.
-$(FLOW_OUT)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(FLOW_OUT)/objects/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/backend.mk
 	@mkdir -p $(@D)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

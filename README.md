@@ -65,8 +65,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make flow-place` | Synthesis, floorplan, scan swap and placement into `build/flow` |
 | `make flow-global-route` | The clock tree and global route after placement |
 | `make flow-route` | Detailed route (pinned at 12 threads; 68 minutes in run 3) |
+| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, setup and hold repair in the functional mode and hold repair in the shift mode, then one detailed route of the nets that changed |
+| `make flow-reports` | Timing reports of the final database in both modes with extracted parasitics, and the congestion map of the global route, in `build/flow/reports` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF abstract with the reserved M7 tracks open, netlist, SDC of both modes, Liberty and SPEF for each corner, each corner in a session of its own |
 | `make own-checks` | The project's own checks on the final database: scan shift, four-state reset, power ratios, idle operand toggles, SLVT share, clock gating, IR source points and the two arithmetic proofs |
+| `make own-check-faults` | Plants a fault for each own check in a copy of its input and requires the check to fail |
 | `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; about two and a half hours from a clean checkout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout.
