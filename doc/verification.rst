@@ -117,9 +117,10 @@ checks. The first draw after the bench passed left two survivors.
   with ``rst`` and every other input free. The register files were stubbed and
   their pins compared along with the outputs, and the seven clock gates were
   taken as clock enables. The same miter with slot 3's fill write one row ahead
-  fails at step 365, so it does see the pointer. In the current draw
-  ``signoff``'s own proof settles the mutant as well and records it as
-  equivalent, but only after 11.5 s of its 13 s CPU allowance. The miter was run
+  fails at step 365, so it does see the pointer. In one ``make function`` run
+  ``signoff``'s own proof settled the mutant as equivalent, after 11.5 s of its
+  13 s CPU allowance. In the whole sign-off run of run 5 it is listed as a
+  survivor again, and its proof logs from that run are empty. The miter was run
   on a scratch copy and is not kept under ``formal/``.
 
 Own checks
