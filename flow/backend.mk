@@ -86,8 +86,9 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_shift
 flow-eco: $(FLOW_OUT)/5_eco.odb
 
 # Fill, final database, DEF and netlist
-# FINAL_INPUT=5_route takes the detailed route without the ECOs.
-FINAL_INPUT ?= 5_eco
+# The final stage takes the detailed route until the routed ECO has finished a run; FINAL_INPUT=5_eco puts it in
+# line.
+FINAL_INPUT ?= 5_route
 $(eval $(call stamp,final,$(FLOW_OUT)/$(FINAL_INPUT).odb flow/finish.tcl $(BACKEND_SETTINGS)))
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
 	$(call run,6_final,env FINISH_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/finish.tcl)

@@ -81,3 +81,27 @@ clocks are ideal.
      - 0
      - 0 router
      - 7,229.1 (flow count)
+   * - 5
+     - clock tree
+     - -10.1
+     - -10.1
+     - +9.8 (FF)
+     -
+     - not run
+     - 7,166.0
+   * - 5
+     - global route
+     - +2.9
+     - 0
+     - +7.7 (FF)
+     - 0
+     - not run
+     - 7,201.6
+   * - 5
+     - detailed route, final, sign-off
+     - -3.8
+     - -3.8
+     - +1.9 (FF, func); -9.6 (FF, shift)
+     - 0
+     - 0 router, 0 deck
+     - 7,111.2 (sign-off count)

@@ -8,7 +8,7 @@ bit-exact with the reference model in `model/`. It is hardened as one flat
 ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and about 46,000
 standard cells at 16 lanes.
 
-![mctf, final layout of run 4](runs/final_run4.png)
+![mctf, final layout of run 5](runs/final_run5.png)
 
 The RTL is frozen: a change to `rtl/` now needs a reason from a report, a
 review or a failing test. The specification is in `doc/` (`specification.rst`, `interface.rst`,
@@ -16,38 +16,41 @@ review or a failing test. The specification is in `doc/` (`specification.rst`, `
 
 ## Targets and results
 
-Figures of run 4 (`runs/run4_cfg_clk_balance.rst`), the whole `make signoff` on the routed, filled database,
-unless another run is named. Run 3 (`runs/run3_hold_cells_and_routing.rst`) differs only by the cfg_clk delay.
+Figures of run 5 (`runs/run5_slvt_and_routed_eco.rst`), the whole `make signoff` on the routed, filled database,
+unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block time at 16 lanes (`bench_block_cycles`) | at most 17 cycles | 17.00 | testbench `workload` |
 | Latency, last current row to first filtered row | at most 15 cycles | 13 | testbench `workload` |
 | Lanes | 8 to 16 | 16 | `mctf_pkg` |
-| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 51,261 placed (taps and fill aside) | run 4 |
+| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 51,041 placed (taps and fill aside) | run 5 |
 | Starting utilization | 53% | 53.14% | floorplan check |
-| Outline | 1.5:1, wider than tall | die 163.544 x 110.430 um (18,060 um2), core 159.192 x 106.110 um | run 4 |
-| Setup at SS, functional | no violation | WNS -15.4 ps, TNS -54.9 ps, 8 endpoints | run 4, signoff `slack` |
-| Hold, functional | no violation | -3.0 ps at FF on one SRAM data pin, +9.1 ps at SS | run 4, signoff `slack` |
-| Hold in shift mode | no violation | -32.1 ps at SS on 34 paths from `clk` into `cfg_clk` flops (run 3: -140.7 ps on 661 the other way) | run 4, signoff `slack` |
-| Detailed route | no violation | 0 after 62.2 min on 12 threads | run 4 |
-| DRC, LVS, antennas | clean | DRC 0 (13,030 markers in rules that stock blocks break too), LVS by connectivity passes, no antenna rule in the kit | run 4, signoff |
-| Clock slew | at most 60 ps at TT | largest 37.9 ps (signoff `clocks`) | run 4 |
-| Static IR drop | 3% | 2.31% (16.2 mV) at the top's M8 crossings | run 4, signoff `ir` |
-| SLVT share | at most 32% of cells | 0 of 51,261 | `make check-vt` |
+| Outline | 1.5:1, wider than tall | die 163.544 x 110.430 um (18,060 um2), core 159.192 x 106.110 um | run 5 |
+| Setup at SS, functional | no violation | WNS -3.8 ps, TNS -3.8 ps, 1 endpoint (run 4: -15.4 ps on 8) | run 5, signoff `slack` |
+| Hold, functional | no violation | met: +1.9 ps at FF, +10.0 ps at SS | run 5, signoff `slack` |
+| Hold in shift mode | no violation | -9.5 ps at SS, -7.5 ps at TT, -9.6 ps at FF on 2 paths from the reset ports into the reset synchronizers (run 4: -32.1 ps on 34) | run 5, signoff `slack` |
+| Detailed route | no violation | 0 after 87.9 min on 12 threads | run 5 |
+| DRC, LVS, antennas | clean | DRC 0 (13,246 markers in rules that stock blocks break too), LVS by connectivity passes, no antenna rule in the kit | run 5, signoff |
+| Clock slew | at most 60 ps at TT | largest 37.7 ps (signoff `clocks`) | run 5 |
+| Static IR drop | 3% | 2.31% (16.2 mV) at the top's M8 crossings | run 5, signoff `ir` |
+| SLVT share | at most 32% of cells | 405 of 51,041 (0.79%) | `make check-vt`, run 5 |
 | Flops behind clock gates | at least 90% | 94.40% (5,648 of 5,983) | `make check-gating` |
-| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 13.2% and 24.8% of 20.46 mW (TT, routed parasitics) | `make check-power`, run 4 |
+| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 13.3% and 24.9% of 20.42 mW (TT, routed parasitics) | `make check-power`, run 5 |
 | Multiplier and squarer operand toggles, idle | none | 0 | `make check-idle-toggles` |
 | Scan shift | all eight chains | 747 x 5 and 746 x 3 flops shift through | `make check-scan` |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7%, 95.0% in control (survivors in `doc/verification.rst`) | signoff `mutants` |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7%, 95.0% in control (survivors in `doc/verification.rst`) | signoff `mutants`, run 5 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff `coverage`, run 5 |
 
-The block is **not signed off**. The whole `signoff` run of run 4 passed 27 checks and failed only slack,
-whose items were still listed with run 3's figures. With the pending list of run 4, `signoff run --only slack`
-ends `OPEN`. Three misses are left: setup at SS (-15.4 ps), one functional hold at FF (-3.0 ps), and shift-mode
-hold on 34 paths into the `cfg_clk` register port (-32.1 ps). Each stands in `signoff/pending` with its figure.
-The routed ECO stage (`flow/eco.tcl`) should mend them, but its detailed route routed every net again and was
-stopped. The final database is therefore the detailed route, filled, without an ECO.
+The block is **not signed off**. The whole `signoff` run of run 5 passed 27 checks and failed only slack, whose
+items were still listed with run 4's figures. With the pending list of run 5, `signoff run --only slack` ends
+`OPEN`. Two misses are left, each in `signoff/pending` with its figure: setup at SS on one endpoint (-3.8 ps),
+and shift-mode hold on the two reset ports into the first stages of their synchronizers (-9.6 ps).
+
+Setup repair may use SLVT cells (`repair_setup` in `flow/backend_load.tcl`); every other step is barred from
+them. The routed ECO (`make flow-eco`) repairs both modes on the routed database with parasitics from a separate
+extraction session, then routes the changed nets in one detailed route. It has not yet finished a run (see the
+run 5 record), so the final database is the detailed route, filled, without an ECO.
 
 ## Tools
 
