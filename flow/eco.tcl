@@ -37,8 +37,7 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
     }
     repair_hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 
-    # Only new and resized cells move in legalization. With every cell free, run 5's ECO moved flops on the scan
-    # enable's nets, and the router then stopped on DRT-1231 at an untouched flop's SE pin.
+    # Only new and resized cells move in legalization, so the nets of cells that repair left alone keep their wires
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

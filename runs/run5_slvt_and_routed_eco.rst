@@ -116,8 +116,7 @@ The final database of run 5 is this detailed route, filled, without the ECO.
 ECO attempts on run 5
 ---------------------
 
-Three ECOs ran on run 5's detailed route. None finished in time for this
-record.
+Three ECOs ran on run 5's detailed route. All three stopped in the router.
 
 .. list-table::
    :header-rows: 1
@@ -142,15 +141,16 @@ record.
    * - 3
      - unchanged cells locked in legalization: 107 cells changed, 217 nets
      - 6 hold buffers, 233 nets routed
-     - not finished when this record was written
+     - stopped on DRT-1231 at the same pin
 
-The flop in attempts 1 and 2 did not move. It sits on a branch of the scan
-enable, and our reading is that legalization moved other flops on that branch,
-so its net lost its wires and the router could not reach the pin again beside
-wires that it kept. We did not confirm this. Attempt 3 keeps every cell that
-repair did not change in place, as ``signoff help closing`` advises for ECOs,
-so only the new and resized cells' nets are routed again. Until an ECO finishes, ``FINAL_INPUT`` stays at the detailed
-route.
+Attempt 3 kept every cell that repair did not change in place, as ``signoff
+help closing`` advises for ECOs. In its functional session's output all five
+nets of that flop (CLK, D, QN, SE and SI) still had their wires. So the router
+stops on a pin of a net that the ECO did not touch, a case that the same help
+text reports, with the advice to route those nets again. The next attempt must
+catch the pins that the router names and clear their nets' wires, rather than
+guess them from the repair's changes. Until an ECO finishes, ``FINAL_INPUT``
+stays at the detailed route.
 
 Congestion
 ----------

@@ -49,8 +49,9 @@ and shift-mode hold on the two reset ports into the first stages of their synchr
 
 Setup repair may use SLVT cells (`repair_setup` in `flow/backend_load.tcl`); every other step is barred from
 them. The routed ECO (`make flow-eco`) repairs both modes on the routed database with parasitics from a separate
-extraction session, then routes the changed nets in one detailed route. It has not yet finished a run (see the
-run 5 record), so the final database is the detailed route, filled, without an ECO.
+extraction session, then routes the changed nets in one detailed route. In all three attempts on run 5 its
+detailed route stopped on DRT-1231 at a pin of an untouched net (see the run 5 record), so the final database is
+the detailed route, filled, without an ECO.
 
 ## Tools
 
