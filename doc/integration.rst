@@ -87,7 +87,9 @@ synchronizers are not on the chains.
 
 In shift the tester drives ``clk`` and ``cfg_clk`` in phase, so paths between the
 two domains are timed there. The ``cfg_clk`` root is delayed after the tree to the
-mean latency of ``clk`` (342 ps against 320 ps at SS in run 4). Run 4 still
-misses shift hold by up to 32 ps at SS on 34 paths from ``u_regs.read_data_q``
-(``clk``) into ``reg_rdata`` (``cfg_clk``); these stay open in
+mean latency of ``clk`` (343 ps against 322 ps at SS in run 5). Run 5 still
+misses shift hold by up to 9.6 ps on two paths, from ``rst_n`` and ``cfg_rst_n``
+into the first stages of their reset synchronizers. A reset edge close to a
+shift clock edge is therefore not yet timed safely, and the tester should keep
+both resets steady while the chains shift. Both misses stay open in
 ``signoff/pending``.
