@@ -149,8 +149,12 @@ nets of that flop (CLK, D, QN, SE and SI) still had their wires. So the router
 stops on a pin of a net that the ECO did not touch, a case that the same help
 text reports, with the advice to route those nets again. The next attempt must
 catch the pins that the router names and clear their nets' wires, rather than
-guess them from the repair's changes. Until an ECO finishes, ``FINAL_INPUT``
-stays at the detailed route.
+guess them from the repair's changes. A fourth trial, run by hand on attempt
+3's functional output, cleared the wires of that flop's five nets before the
+shift session's route. Its router passed the first iteration without DRT-1231
+(1,246 violations after it) and went on into the second. The session ended
+before the route did. Until an ECO finishes, ``FINAL_INPUT`` stays at the
+detailed route.
 
 Congestion
 ----------
