@@ -61,16 +61,16 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/stamps/route
 	$(call run,5_route,$(OPENROAD_ROUTE) flow/detail_route.tcl)
 	@grep 'Detailed-route violations' $(FLOW_OUT)/logs/5_route.log
 
-# Routed-database ECO for the last timing misses, one mode after the other, with one detailed route at the end.
-# A mode with nothing to mend passes the database on unchanged.
+# Routed-database ECO for the last timing misses: each mode is repaired in a session of its own, and one
+# detailed route follows. A mode with nothing to mend passes the database on unchanged.
 $(FLOW_OUT)/objects/5_route.spef: $(FLOW_OUT)/5_route.odb flow/extract.tcl
 	@mkdir -p $(@D)
 	$(call run,5_route_extract,env EXTRACT_INPUT=5_route.odb EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl)
 
 $(eval $(call stamp,eco_func,$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/objects/5_route.spef flow/eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
 $(FLOW_OUT)/5_2_eco_func.odb: $(FLOW_OUT)/stamps/eco_func
-	$(call run,5_2_eco_func,env ECO_MODE=func ECO_ROUTE=0 ECO_INPUT=5_route.odb ECO_SPEF=$(FLOW_OUT)/objects/5_route.spef \
-	    ECO_OUTPUT=5_2_eco_func.odb $(OPENROAD_ROUTE) flow/eco.tcl)
+	$(call run,5_2_eco_func,env ECO_MODE=func ECO_INPUT=5_route.odb ECO_SPEF=$(FLOW_OUT)/objects/5_route.spef \
+	    ECO_OUTPUT=5_2_eco_func.odb $(OPENROAD) flow/eco.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_2_eco_func.log
 
 $(FLOW_OUT)/objects/5_2_eco_func.spef: $(FLOW_OUT)/5_2_eco_func.odb flow/extract.tcl
@@ -78,10 +78,25 @@ $(FLOW_OUT)/objects/5_2_eco_func.spef: $(FLOW_OUT)/5_2_eco_func.odb flow/extract
 	$(call run,5_2_eco_func_extract,env EXTRACT_INPUT=5_2_eco_func.odb EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl)
 
 $(eval $(call stamp,eco_shift,$(FLOW_OUT)/5_2_eco_func.odb $(FLOW_OUT)/objects/5_2_eco_func.spef flow/eco.tcl $(BACKEND_SETTINGS) $(SHIFT_SDC)))
-$(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_shift
-	$(call run,5_3_eco_shift,env ECO_MODE=shift ECO_ROUTE=1 ECO_INPUT=5_2_eco_func.odb ECO_SPEF=$(FLOW_OUT)/objects/5_2_eco_func.spef \
-	    ECO_OUTPUT=5_eco.odb $(OPENROAD_ROUTE) flow/eco.tcl)
+$(FLOW_OUT)/5_3_eco_shift.odb: $(FLOW_OUT)/stamps/eco_shift
+	$(call run,5_3_eco_shift,env ECO_MODE=shift ECO_INPUT=5_2_eco_func.odb ECO_SPEF=$(FLOW_OUT)/objects/5_2_eco_func.spef \
+	    ECO_OUTPUT=5_3_eco_shift.odb $(OPENROAD) flow/eco.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_3_eco_shift.log
+
+# The route runs again, at most four times, while the router names pins without access points (exit code 3);
+# the list of those pins starts empty in every run of the stage.
+ECO_ROUTE_RUNS := 1 2 3 4
+$(eval $(call stamp,eco_route,$(FLOW_OUT)/5_3_eco_shift.odb flow/eco_route.tcl $(BACKEND_SETTINGS)))
+$(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_route
+	@rm -f $(FLOW_OUT)/objects/5_4_eco_clear.txt
+	@for n in $(ECO_ROUTE_RUNS); do \
+	    echo "ECO route, run $$n  > $(FLOW_OUT)/logs/5_4_eco_route_$$n.log"; \
+	    env ECO_INPUT=5_3_eco_shift.odb ECO_OUTPUT=5_eco.odb ECO_CLEAR=$(FLOW_OUT)/objects/5_4_eco_clear.txt \
+	        $(OPENROAD_ROUTE) flow/eco_route.tcl > $(FLOW_OUT)/logs/5_4_eco_route_$$n.log 2>&1; rc=$$?; \
+	    grep -E '^ECO' $(FLOW_OUT)/logs/5_4_eco_route_$$n.log; \
+	    if [ $$rc -eq 0 ]; then exit 0; fi; \
+	    if [ $$rc -ne 3 ]; then tail -30 $(FLOW_OUT)/logs/5_4_eco_route_$$n.log; exit 1; fi; \
+	done; echo "ECO route: pins without access points after $(words $(ECO_ROUTE_RUNS)) runs"; exit 1
 
 flow-eco: $(FLOW_OUT)/5_eco.odb
 
@@ -161,4 +176,5 @@ flow-signoff: views flow-reports
 flow-backend-clean:
 	rm -rf $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/objects $(VIEW_DIR) \
 	    $(FLOW_OUT)/stamps/cts $(FLOW_OUT)/stamps/shift_hold $(FLOW_OUT)/stamps/global_route $(FLOW_OUT)/stamps/route $(FLOW_OUT)/stamps/eco_func $(FLOW_OUT)/stamps/eco_shift \
+	    $(FLOW_OUT)/stamps/eco_route \
 	    $(FLOW_OUT)/stamps/final

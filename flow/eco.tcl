@@ -1,10 +1,9 @@
-# Timing ECO on the routed database in one mode: repair with extracted parasitics, then reroute the touched nets
-# Both modes leave scan_en free, as the repair stages before routing do. Only the last mode's session routes
-# (ECO_ROUTE=1): each detailed_route on this block takes about as long as the first one.
+# Timing ECO on the routed database in one mode: repair with extracted parasitics, and take the wires off the
+# touched nets. Both modes leave scan_en free, as the repair stages before routing do. flow/eco_route.tcl then
+# routes once for both modes: each detailed_route on this block takes about as long as the first one.
 set stage_input $::env(ECO_INPUT)
 set stage_output $::env(ECO_OUTPUT)
 set mode $::env(ECO_MODE)
-set route [expr {$::env(ECO_ROUTE) eq "1"}]
 set ::clock_tree_built 1
 source [file dirname [info script]]/backend_load.tcl
 source [file dirname [info script]]/backend_report.tcl
@@ -81,28 +80,5 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 puts "ECO: $unrouted nets without wires"
-if {!$route || $unrouted == 0} {
-    write_db $out_dir/$stage_output
-    record_run $stage [dict create unrouted $unrouted]
-    exit
-}
-
-detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
-
-set violations 0
-set handle [open $report_dir/${stage}_drc.rpt]
-foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" [string trim $line]]} { incr violations }
-}
-close $handle
-puts "ECO: detailed-route violations $violations"
-
-# The database is written before extraction, which drops the router's patches
 write_db $out_dir/$stage_output
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-set spef $out_dir/objects/${stage}_after.spef
-write_spef $spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
-report_stage $stage $report_dir/$stage.txt
-record_run $stage [dict create drc $violations]
+record_run $stage [dict create unrouted $unrouted]
