@@ -83,20 +83,11 @@ $(FLOW_OUT)/5_3_eco_shift.odb: $(FLOW_OUT)/stamps/eco_shift
 	    ECO_OUTPUT=5_3_eco_shift.odb $(OPENROAD) flow/eco.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_3_eco_shift.log
 
-# The route runs again, at most four times, while the router names pins without access points (exit code 3);
-# the list of those pins starts empty in every run of the stage.
-ECO_ROUTE_RUNS := 1 2 3 4
+# The route: every signal net again from the guides (see flow/eco_route.tcl)
 $(eval $(call stamp,eco_route,$(FLOW_OUT)/5_3_eco_shift.odb flow/eco_route.tcl $(BACKEND_SETTINGS)))
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_route
-	@rm -f $(FLOW_OUT)/objects/5_4_eco_clear.txt
-	@for n in $(ECO_ROUTE_RUNS); do \
-	    echo "ECO route, run $$n  > $(FLOW_OUT)/logs/5_4_eco_route_$$n.log"; \
-	    env ECO_INPUT=5_3_eco_shift.odb ECO_OUTPUT=5_eco.odb ECO_CLEAR=$(FLOW_OUT)/objects/5_4_eco_clear.txt \
-	        $(OPENROAD_ROUTE) flow/eco_route.tcl > $(FLOW_OUT)/logs/5_4_eco_route_$$n.log 2>&1; rc=$$?; \
-	    grep -E '^ECO' $(FLOW_OUT)/logs/5_4_eco_route_$$n.log; \
-	    if [ $$rc -eq 0 ]; then exit 0; fi; \
-	    if [ $$rc -ne 3 ]; then tail -30 $(FLOW_OUT)/logs/5_4_eco_route_$$n.log; exit 1; fi; \
-	done; echo "ECO route: pins without access points after $(words $(ECO_ROUTE_RUNS)) runs"; exit 1
+	$(call run,5_4_eco_route,env ECO_INPUT=5_3_eco_shift.odb ECO_OUTPUT=5_eco.odb $(OPENROAD_ROUTE) flow/eco_route.tcl)
+	@grep -E '^ECO' $(FLOW_OUT)/logs/5_4_eco_route.log
 
 flow-eco: $(FLOW_OUT)/5_eco.odb
 
