@@ -89,12 +89,17 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_route
 	$(call run,5_4_eco_route,env ECO_INPUT=5_3_eco_shift.odb ECO_OUTPUT=5_eco.odb $(OPENROAD_ROUTE) flow/eco_route.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_4_eco_route.log
 
-flow-eco: $(FLOW_OUT)/5_eco.odb
+# Delay cells on the reset ports' nets become buffers of the same size, within the functional bound on those wires
+# (see flow/eco_reset.tcl)
+$(eval $(call stamp,eco_reset,$(FLOW_OUT)/5_eco.odb flow/eco_reset.tcl $(BACKEND_SETTINGS)))
+$(FLOW_OUT)/5_eco_reset.odb: $(FLOW_OUT)/stamps/eco_reset
+	$(call run,5_5_eco_reset,env ECO_INPUT=5_eco.odb ECO_OUTPUT=5_eco_reset.odb $(OPENROAD) flow/eco_reset.tcl)
+	@grep -E '^ECO' $(FLOW_OUT)/logs/5_5_eco_reset.log
 
-# Fill, final database, DEF and netlist
-# The final stage takes the detailed route until the routed ECO has finished a run; FINAL_INPUT=5_eco puts it in
-# line.
-FINAL_INPUT ?= 5_route
+flow-eco: $(FLOW_OUT)/5_eco_reset.odb
+
+# Fill, final database, DEF and netlist, from the routed ECO's output
+FINAL_INPUT ?= 5_eco_reset
 $(eval $(call stamp,final,$(FLOW_OUT)/$(FINAL_INPUT).odb flow/finish.tcl $(BACKEND_SETTINGS)))
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
 	$(call run,6_final,env FINISH_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/finish.tcl)
@@ -167,5 +172,5 @@ flow-signoff: views flow-reports
 flow-backend-clean:
 	rm -rf $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/objects $(VIEW_DIR) \
 	    $(FLOW_OUT)/stamps/cts $(FLOW_OUT)/stamps/shift_hold $(FLOW_OUT)/stamps/global_route $(FLOW_OUT)/stamps/route $(FLOW_OUT)/stamps/eco_func $(FLOW_OUT)/stamps/eco_shift \
-	    $(FLOW_OUT)/stamps/eco_route \
+	    $(FLOW_OUT)/stamps/eco_route $(FLOW_OUT)/stamps/eco_reset \
 	    $(FLOW_OUT)/stamps/final
