@@ -87,9 +87,9 @@ synchronizers are not on the chains.
 
 In shift the tester drives ``clk`` and ``cfg_clk`` in phase, so paths between the
 two domains are timed there. The ``cfg_clk`` root is delayed after the tree to the
-mean latency of ``clk`` (343 ps against 322 ps at SS in run 5). Run 5 still
-misses shift hold by up to 9.6 ps on two paths, from ``rst_n`` and ``cfg_rst_n``
-into the first stages of their reset synchronizers. A reset edge close to a
-shift clock edge is therefore not yet timed safely, and the tester should keep
-both resets steady while the chains shift. Both misses stay open in
-``signoff/pending``.
+mean latency of ``clk`` (343 ps against 321 ps at SS in run 6). In run 6 shift
+hold is met at every corner, by +5.5 ps at FF at the least, on the path from
+``cfg_rst_n`` into the first stage of its reset synchronizer. That path is also
+bounded in the functional mode (``set_max_delay 941`` from the reset ports), where
+it has +5.1 ps at SS, so its delay has little room either way; the routed ECO's
+last stage (``flow/eco_reset.tcl``) sets it.

@@ -120,7 +120,8 @@ checks. The first draw after the bench passed left two survivors.
   fails at step 365, so it does see the pointer. In one ``make function`` run
   ``signoff``'s own proof settled the mutant as equivalent, after 11.5 s of its
   13 s CPU allowance. In the whole sign-off run of run 5 it is listed as a
-  survivor again, and its proof logs from that run are empty. The miter was run
+  survivor again, and its proof logs from that run are empty; the whole run of
+  run 6 lists it as a survivor too (its proof logs were not read). The miter was run
   on a scratch copy and is not kept under ``formal/``.
 
 Own checks

@@ -111,12 +111,16 @@ missing from the layout, and drc and lvs failed on them. The technology file
 now depends on ``flow/backend.mk``, and the figures above are from the GDS
 written again.
 
-The final database of run 5 is this detailed route, filled, without the ECO.
+The final database of run 5 is this detailed route, filled, without the ECO;
+run 6 carries the ECO.
 
 ECO attempts on run 5
 ---------------------
 
-Three ECOs ran on run 5's detailed route. All three stopped in the router.
+Five ECOs ran on run 5's detailed route with the router's ECO mode, which
+keeps the wires of the nets that repair did not touch. All five stopped in the
+router on DRT-1231, a pin without an access point, on the ``SE`` pin of a scan
+flop that repair had not changed.
 
 .. list-table::
    :header-rows: 1
@@ -142,19 +146,32 @@ Three ECOs ran on run 5's detailed route. All three stopped in the router.
      - unchanged cells locked in legalization: 107 cells changed, 217 nets
      - 6 hold buffers, 233 nets routed
      - stopped on DRT-1231 at the same pin
+   * - 4 (by hand)
+     - attempt 3's output
+     - as 3, and the wires of the five nets of ``u_mc.h_now_q[141]_reg``
+       (CLK, D, QN, SE, SI) taken off before the route
+     - iteration 0 passed with 1,190 violations; the session ended in
+       iteration 1, before the route did
+   * - 5 (``make flow-eco``)
+     - as 3 (the same 107 cells and 217 nets); setup repair reached +14.1 ps
+       with estimated wires
+     - as 3 (hold -11.4 ps at FF before, +10.0 ps after)
+     - a route stage of its own that runs again with the nets of each pin
+       that the router names cleared. Its first run stopped on DRT-1231 at
+       ``u_mc.h_now_q[141]_reg/SE`` at 90% of iteration 0. Its second run,
+       with that flop's nets cleared, passed iterations 0 and 1 (1,190 and
+       1,032 violations, 18 to 19 minutes each) and stopped on DRT-1231 in
+       iteration 2 at
+       ``u_blend.g_group[3].g_lane[13].u_lane.difference_q[4]_reg/SE``, a
+       flop in another unit that repair had not changed either
 
-Attempt 3 kept every cell that repair did not change in place, as ``signoff
-help closing`` advises for ECOs. In its functional session's output all five
-nets of that flop (CLK, D, QN, SE and SI) still had their wires. So the router
-stops on a pin of a net that the ECO did not touch, a case that the same help
-text reports, with the advice to route those nets again. The next attempt must
-catch the pins that the router names and clear their nets' wires, rather than
-guess them from the repair's changes. A fourth trial, run by hand on attempt
-3's functional output, cleared the wires of that flop's five nets before the
-shift session's route. Its router passed the first iteration without DRT-1231
-(1,246 violations after it) and went on into the second. The session ended
-before the route did. Until an ECO finishes, ``FINAL_INPUT`` stays at the
-detailed route.
+After attempt 5 the ECO route no longer keeps any wires: it takes the wires
+off every signal net and routes the whole block again from the global route's
+guides, which the repair sessions kept and renewed for the nets that they
+changed (``signoff help closing``, ECOs, reports slack within 7 ps of the
+routed figures in that case). That costs a full detailed route, as each
+iteration of the ECO mode on this block already passed over the whole die. The
+run 6 record has the result.
 
 Congestion
 ----------

@@ -105,3 +105,11 @@ clocks are ideal.
      - 0
      - 0 router, 0 deck
      - 7,111.2 (sign-off count)
+   * - 6
+     - routed ECO on run 5, whole block routed again, final, sign-off
+     - +5.1
+     - 0
+     - +9.2 (FF, func); +5.5 (FF, shift)
+     - 0
+     - 0 router, 0 deck
+     - 7,122.5 (sign-off count)
