@@ -107,8 +107,10 @@ BUFx4 and HB4xp67 are both 0.378 um wide. On ``hold13038`` the Y via's cut
 spans 339 to 357 nm, so the via's own M1 carries the last 3 nm. The flow's
 KLayout deck, run on a 4 x 2 um clip around the two cells, gave the same 451
 markers (those of the clip's cut edges) with HB4xp67 in LVT or SLVT and with
-BUFx4 there. Sign-off's drc ran on 41 of the 204 windows, and none of them
-held these two cells.
+BUFx4 there. Sign-off's drc runs on 41 of the 204 windows; the whole run's draw
+held neither cell. ``signoff run signoff/mctf.toml --only drc --seed N`` with
+seeds 2 to 5 on the final GDS passed each time, and the draws of seeds 3, 4 and
+5 each held a window with both cells.
 
 Sign-off
 --------
@@ -130,7 +132,9 @@ of each mode and corner::
   hold/shift/FF   +5.5 ps   cfg_rst_n to u_reset_cfg.meta_q_reg/D
 
 No setup or hold item has negative slack, so TNS is 0 in every mode and
-corner. The other figures of that run:
+corner. ``signoff run signoff/mctf.toml --release`` on the same build ended
+``SIGNOFF PASS mctf: 29 passed``, with ``record`` comparing the figures against
+``runs/signoff.csv``. The other figures of the whole run:
 
 .. list-table::
    :header-rows: 1

@@ -43,7 +43,8 @@ unless another run is named.
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff `coverage`, run 6 |
 
 The whole `signoff` run of run 6 ended `SIGNOFF PASS mctf: 28 passed` (frozen, antenna, rebuilt, levels,
-faults and record not applicable), with an empty pending list.
+faults and record not applicable), with an empty pending list. `signoff run signoff/mctf.toml --release` on the
+same build ended `SIGNOFF PASS mctf: 29 passed`, its `record` check comparing the figures with `runs/signoff.csv`.
 
 Setup repair may use SLVT cells (`repair_setup` in `flow/backend_load.tcl`); every other step is barred from
 them. The routed ECO (`make flow-eco`) repairs the functional and then the shift mode on the routed database,
