@@ -42,7 +42,7 @@ unless another run is named.
 | Mutants | 26 of 30, 14 of 20 in control | 96.7%, 95.0% in control (survivors in `doc/verification.rst`) | signoff `mutants`, run 6 |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff `coverage`, run 6 |
 
-The whole `signoff` run of run 6 ended `SIGNOFF PASS mctf: 28 passed` (frozen, antenna, rebuilt, levels,
+The block is **signed off**: the whole `signoff` run of run 6 ended `SIGNOFF PASS mctf: 28 passed` (frozen, antenna, rebuilt, levels,
 faults and record not applicable), with an empty pending list. `signoff run signoff/mctf.toml --release` on the
 same build ended `SIGNOFF PASS mctf: 29 passed`, its `record` check comparing the figures with `runs/signoff.csv`.
 
