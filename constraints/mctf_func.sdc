@@ -5,6 +5,7 @@ create_clock -name clk -period 941 [get_ports clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition 90 -clock_path [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -61,9 +62,12 @@ port_budget $register_clock 2250 reg_*
 port_budget $core_clock 470 {rst_n scan_en test_mode scan_in[*] scan_out[*]}
 port_budget $register_clock 470 cfg_rst_n
 
-# Each reset is asynchronous and enters a two-flop synchronizer. Bound the wire to the first stage to one core
-# period and drop its hold check, which has no meaning for an asynchronous input.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# Each reset pin is asynchronous and enters a two-flop synchronizer, whose first stage may take a change one edge
+# late. The wire to that stage is bounded to one period as for any input: the bound keeps the clock latency on
+# both ends, so the port budget, which already counts from the mean arrival, is not charged the latency again.
+# The hold check is dropped, and the proof mctf_reset_sync shows that a capture one edge late moves the reset by
+# one edge and no more.
+set_max_delay 941 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # The register port crosses between clk and cfg_clk by a four-phase request and acknowledge with held data.

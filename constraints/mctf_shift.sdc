@@ -6,6 +6,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition 90 -clock_path [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -13,6 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable and test mode are held on while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds both reset pins high while the chains shift
+set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 
 # Port drive and load
 set_load 5 [all_outputs]

@@ -133,3 +133,68 @@ covers it. Run names are the testbench's ``+test=`` arguments.
      - ``STATUS.busy`` shows blocks in flight. Widths and weights are written
        only while it is low, and the next transcode's descriptors follow.
      - ``regs`` (busy, and a weight write during traffic to an unused entry)
+
+Review of run 6
+---------------
+
+Run 6 was read back after its sign-off, from its reports, constraints and flow
+scripts. Each row is a fault found there, with its fix and the run that covers
+it. Run 7 is the first run of the whole flow from an empty build folder after
+these fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The reset ports had an input delay of 470 ps at the mean clock arrival
+       and also ``set_max_delay 941 -ignore_clock_latency``, so the wire to the
+       first synchronizer flop was left about 103 ps at SS. Shift-mode hold
+       repair, which had no such bound, put delay cells on those wires, and a
+       last flow stage swapped two of them by instance name.
+     - high
+     - Both modes treat the reset pins alike: the port budget bounds the wire
+       as for any input, and only the hold check is dropped, because the pins
+       are asynchronous. The proof ``mctf_reset_sync`` shows that a first stage
+       taking the pin one edge late moves the reset by one edge and no more.
+       The swap stage is gone.
+     - ``make prove``, run 7 ``signoff`` timing (reset paths in both modes)
+   * - 16
+     - The clock tree was built with the tool's defaults. Its H-tree stopped at
+       15 sinks a branch and joined them by one net across half the die, so
+       ``clkbuf_leaf_7_clk_regs/A`` saw 237 ps of slew at SS, a quarter of the
+       period.
+     - high
+     - A clock-path transition limit of 90 ps in both SDCs, sink clusters of at
+       most 10 flops within 25 um, and a repair after the tree that resizes or
+       splits every clock net over the target. ``make own-checks`` reads the
+       slew at every pin of the tree at each corner and mode of the final
+       layout.
+     - run 7, ``check-clock-slew``
+   * - 17
+     - The core was sized at 1.5:1 and equal margins were added, so the die,
+       which is the outline that the top sees, was 1.481:1.
+     - low
+     - The die is sized at 1.5:1 around the core that 53% utilization needs,
+       rounded down to whole rows.
+     - floorplan check in ``make check``, ``die_area_um2`` in run 7's sign-off
+   * - 18
+     - The sign-off configuration listed the energy unit's and aligner's
+       register arrays as retimed, which they are not, so they were compared
+       only through random runs.
+     - medium
+     - See the retimed list and its reasons in the sign-off configuration.
+     - run 7 ``signoff`` ``rtl``
+   * - 19
+     - The README said "signed off" for a database that was built stage by
+       stage over several sessions, and gave about 46,000 cells where 51,152
+       were placed.
+     - low
+     - The README names the run and commit of its figures, and says "signed
+       off" only for a whole clean run that ended ``SIGNOFF PASS``.
+     - run 7 record

@@ -372,4 +372,4 @@ Test ports
 ``scan_en`` and ``test_mode`` must be low in functional use. With ``test_mode``
 high the reset synchronizers are bypassed, so the reset pins act directly.
 Scan shift runs at 100 MHz on eight chains with ``scan_en`` and ``test_mode``
-high.
+high, and ``rst_n`` and ``cfg_rst_n`` must be held high while the chains shift.

@@ -255,6 +255,55 @@ gated register with a reset value sees one edge with its reset asserted. Without
 that, the gate would pass one edge after release while the register's own reset
 has already gone, and an entry of the weight table would load the write bus.
 
+Clock tree
+----------
+
+``clk`` enters on the south edge. The tree builder gives the ungated clock two
+trees, one to the 138 clock gates and one to the flops that no gate drives, and
+each gated clock a tree of its own below its gate. Flops are clustered in groups
+of at most 10 within 25 um, each group is driven by a BUFx12f, and the groups
+are joined by an H-tree of BUFx4 to BUFx24 buffers. The builder stops an H-tree
+branch at 15 sinks and joins them by one net, which on this die can span half
+its width, so every clock net is repaired after the tree against a slew target.
+Each SRAM clock pin gets a BUFx6f of its own beside it, fed from the point of
+the ungated tree whose arrival comes nearest to 50 ps ahead of the flops' mean,
+because the SRAMs' typical view asks for 50 ps of hold on every input. The
+``cfg_clk`` root is delayed by BUFx4 cells to within 15 ps of the mean latency
+of ``clk`` at SS, so that paths between the two clocks meet hold in shift.
+
+Every pin of the clock tree (buffers, gates, clock pins and the SRAM clock
+pins) must have at most 90 ps of transition at every corner, which binds at SS.
+The specification's limit at the registers' clock pins is 60 ps at TT. On run
+6's tree the same pins read 1.2 to 1.5 times their TT transition at SS, so
+60 ps at TT corresponds to 72 to 90 ps at SS, and 90 ps is also just under a
+tenth of the period (94 ps). Both SDCs set the limit with
+``set_max_transition 90 -clock_path``. The flow repairs against 78 ps at SS with
+placement parasitics, leaving 12 ps for the routed wires, which read up to 13%
+above that estimate at the leaves in run 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Cells
+     - Target at SS
+   * - Root and H-tree
+     - BUFx24 root, BUFx4 to BUFx24
+     - 78 ps estimated, 90 ps routed
+   * - Leaf clusters
+     - BUFx12f, 10 flops within 25 um
+     - 78 ps estimated, 90 ps routed
+   * - Clock gates
+     - ICGx1, larger where the repair needs it
+     - 90 ps at the output
+   * - SRAM feeds
+     - BUFx6f at each SRAM clock pin
+     - 90 ps
+   * - ``cfg_clk`` root
+     - BUFx4 delay cells
+     - 90 ps
+
 Clock gating and test
 ---------------------
 
@@ -270,9 +319,30 @@ other does so once, through a lockup latch.
 Floorplan
 ---------
 
-The core is 1.5 times as wide as it is tall and starts at 53% utilization,
-counting the standard cells of the synthesized netlist with every flop at its
-scan flop's area, plus the macros. The window SRAMs stand against the north edge
+The die is 1.5 times as wide as it is tall, and the core inside it starts at 53%
+utilization, counting the standard cells of the synthesized netlist with every
+flop at its scan flop's area, plus the macros. The core keeps a margin of
+2.176 um (34 M7 pitches) on the left and 2.16 um (8 rows) at the bottom and top,
+and the right margin takes the rest of the die's width after the core is rounded
+to whole sites. The die is rounded down to whole rows, so utilization starts at
+53% or up to 0.3 points above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Size
+   * - Standard cells with scan flops, and macros
+     - 6,211.1 + 2,762.1 um2
+   * - Core needed at 53%
+     - 16,930.7 um2
+   * - Die height at 1.5:1 around that core
+     - 109.854 um, rounded down to 406 rows: 109.620 um
+   * - Die
+     - 164.430 x 109.620 um (18,024.8 um2)
+   * - Core
+     - 390 rows by 2,964 sites: 160.056 x 105.300 um, 53.24% utilization The window SRAMs stand against the north edge
 in the west half as two facing pairs, with the fetch pins above them. The
 blend-buffer SRAMs stand against the north edge in the east half, and the
 statistics SRAMs against the south edge near the east corner. Current rows and

@@ -138,17 +138,92 @@ the port; run 2's placed database had one (``scan_out[0]``, a constant net on 21
 pins) and fails it. ``flow/check_faults.py`` plants one fault per check in a
 copy of the database or settings and requires each check to fail.
 
+The clock slew check (``make check-clock-slew``, ``scripts/clock_slew.py``)
+reads the slew at every pin of the clock network in both modes at SS, TT and
+FF, and compares it with the clock-path limit that the mode's SDC sets with
+``set_max_transition -clock_path``. Each mode and corner gets an OpenSTA
+session of its own, because with several corners loaded the timer can mix
+their delays, and all six sessions read one SPEF extracted from the final
+database. We walk the network from the clock ports through wires and
+combinational arcs (buffers, inverters, muxes and the clock gates' CLK to GCLK
+arc) to the register, latch and SRAM clock pins, and the walk must reach the
+same pins as the timer's own clock network. The check fails on a pin over the
+limit, on an SDC that sets no limit, and on a session that fails or reads no
+pins. Its report (``build/own_static/clock_slew.txt``) gives the worst slew of
+each mode and corner and of each level of the tree, and lists every pin over
+the limit. Note that ``report_check_types -max_slew -violators`` is no
+substitute: on run 6's database in the functional mode at SS, with a 90 ps
+limit, it listed no violator while ``clkbuf_leaf_7_clk_regs/A`` was at 236.9 ps.
+
 ``scripts/own_faults.py`` (target ``own-check-faults`` in ``scripts/faults.mk``)
 does the same for the checks of ``scripts/static.mk`` and ``scripts/sim.mk``.
-It plants twelve faults in copies of the final database, the synthesized
-netlist, the sources table, the activity files and the proof references, and
-each check must fail with the text that names its fault. It starts from the
-activity files and SPEF that ``own-checks`` left, so it runs after them. On run
-4's outputs all twelve were caught in about five minutes, with one thread for
-each check. The table with one feed point moved passed ``ir-sources`` at first:
-the check wrote the new table over it and passed, although the sign-off's IR
-run had already read the old one. It now fails whenever the table that it
-writes differs from the one that it finds.
+It plants fifteen faults in copies of the final database, the synthesized
+netlist, the sources table, the activity files, the proof references and the
+reset synchronizer, and each check must fail with the text that names its
+fault. For the clock slew check, the tree buffer that drives the most flops
+becomes a hold buffer (HB1xp67), and the check must report register clock pins
+over the limit at SS in the functional mode. It starts from the activity files
+and SPEF that ``own-checks`` left, so it runs after them. On run 4's outputs the
+first twelve were caught in about five minutes, with one thread for each check.
+The clock slew fault alone took 337 s on run 6's database, its six sessions
+running one after another. The table with one feed point moved passed
+``ir-sources`` at first: the check wrote the new table over it and passed,
+although the sign-off's IR run had already read the old one. It now fails
+whenever the table that it writes differs from the one that it finds.
+
+Proofs
+~~~~~~
+
+``make prove`` runs the sby proofs in ``formal/``. Two of them are arithmetic:
+a blend lane against the plain blend formula, by k-induction with z3, and the
+energy unit's squares and row sums against a plain sum of squares, as a bounded
+run of ABC from an arbitrary state. The third backs the hold exception on the
+reset ports.
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous, so the constraints drop the hold
+check from them into the first synchronizer flop, and only the setup side of
+that path is timed. The first flop may then take a change of the pin one edge
+late, or go metastable and settle to either level.
+``formal/mctf_reset_sync_check.sv`` drives two copies of ``mctf_reset_sync``
+from the same pin. The nominal copy takes every change on the first edge after
+it. The late copy takes the old level instead whenever a free input asks for it,
+on any edge. ABC's PDR proves the following for every pin waveform and every
+choice of the free input, from any start state, in about 3 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Property
+     - Nominal copy
+     - Late copy
+   * - ``rst_gate`` asserted or released, edges after the pin changes
+     - 2nd
+     - 2nd or 3rd
+   * - ``rst`` asserted or released, edges after the pin changes
+     - 3rd
+     - 3rd or 4th
+   * - Cycles of ``rst`` and of ``rst_gate`` for a pin low on n edges
+     - n
+     - at least n - 1
+
+At every cycle the late copy's ``rst`` and ``rst_gate`` equal the nominal
+copy's, or the nominal copy's of one cycle earlier. A late first stage
+therefore moves a reset edge by one clock edge and never adds, splits or
+inverts a pulse. A pin held low for the 8 ``clk`` cycles that the interface
+page asks for is low on at least 8 edges, so ``rst`` lasts at least 7 cycles,
+and the 4 ``cfg_clk`` cycles of ``cfg_rst_n`` give at least 3. A third copy
+with ``test_mode`` free shows that the outputs follow the pin without a clock
+while ``test_mode`` is high, and match the nominal copy while it is low. The
+proof fails when one flop is removed from a copy of the synchronizer, and when
+the checker allows the late copy no lag, both planted by
+``scripts/own_faults.py``.
+
+The proof is a cycle model of the RTL module, which both domains use. It has
+no analog model of metastability. It assumes that a metastable first flop
+settles within one clock period, before the second flop samples it, which is
+what the two-flop synchronizer is there for, and no failure rate is computed.
+The wire from the pin to the first flop is left to its setup constraint.
 
 Power-up order
 ~~~~~~~~~~~~~~

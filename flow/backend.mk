@@ -13,14 +13,15 @@ SHIFT_SDC := constraints/mctf_shift.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CORNER_VIEWS := slow typical fast
 
-.PHONY: flow-cts flow-global-route flow-route flow-final flow-image flow-gds flow-reports flow-eco views flow-signoff \
-    flow-backend-clean
+.PHONY: flow-cts flow-global-route flow-route flow-final flow-image flow-unit-image flow-gds flow-reports flow-eco \
+    views flow-signoff flow-backend-clean
 
 flow-cts: $(FLOW_OUT)/4_cts.odb
 flow-global-route: $(FLOW_OUT)/5_1_global_route.odb
 flow-route: $(FLOW_OUT)/5_route.odb
 flow-final: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.png
 flow-image: $(FLOW_OUT)/6_final.png
+flow-unit-image: $(FLOW_OUT)/reports/unit_floorplan.png
 flow-gds: $(FLOW_OUT)/6_final.gds
 
 # A stage report in the shift mode, beside the functional one that the stage writes itself
@@ -89,17 +90,10 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_route
 	$(call run,5_4_eco_route,env ECO_INPUT=5_3_eco_shift.odb ECO_OUTPUT=5_eco.odb $(OPENROAD_ROUTE) flow/eco_route.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_4_eco_route.log
 
-# Delay cells on the reset ports' nets become buffers of the same size, within the functional bound on those wires
-# (see flow/eco_reset.tcl)
-$(eval $(call stamp,eco_reset,$(FLOW_OUT)/5_eco.odb flow/eco_reset.tcl $(BACKEND_SETTINGS)))
-$(FLOW_OUT)/5_eco_reset.odb: $(FLOW_OUT)/stamps/eco_reset
-	$(call run,5_5_eco_reset,env ECO_INPUT=5_eco.odb ECO_OUTPUT=5_eco_reset.odb $(OPENROAD) flow/eco_reset.tcl)
-	@grep -E '^ECO' $(FLOW_OUT)/logs/5_5_eco_reset.log
-
-flow-eco: $(FLOW_OUT)/5_eco_reset.odb
+flow-eco: $(FLOW_OUT)/5_eco.odb
 
 # Fill, final database, DEF and netlist, from the routed ECO's output
-FINAL_INPUT ?= 5_eco_reset
+FINAL_INPUT ?= 5_eco
 $(eval $(call stamp,final,$(FLOW_OUT)/$(FINAL_INPUT).odb flow/finish.tcl $(BACKEND_SETTINGS)))
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
 	$(call run,6_final,env FINISH_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/finish.tcl)
@@ -123,6 +117,11 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def $(FLOW_OUT)/objects/klayout.lyt
 
 $(FLOW_OUT)/6_final.png: $(FLOW_OUT)/6_final.def flow/image.py
 	$(call run,6_image,$(KLAYOUT) -zz -r flow/image.py -rd def=$< -rd image=$@)
+
+# Floorplan picture of the final database with the cells coloured by unit (runs/floorplan_units_run6.png)
+$(FLOW_OUT)/reports/unit_floorplan.png: $(FLOW_OUT)/6_final.odb flow/unit_image.py
+	$(call run,6_unit_image,$(OPENROAD_PYTHON) flow/unit_image.py $< $@)
+	@sed -n '/placed cells/,/^Wrote/p' $(FLOW_OUT)/logs/6_unit_image.log
 
 # Reports of the routed and final databases with extracted parasitics, in both modes, and the congestion map
 flow-reports: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/5_1_congestion.png
@@ -162,7 +161,7 @@ $(VIEW_DIR)/mctf_%.lib: $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_views.sdc flow/
 
 # Everything from synthesis to the views, then the whole sign-off run. It takes hours, so start it in the
 # background (nohup make -f flow/flow.mk -f flow/backend.mk flow-signoff &) and read its log.
-flow-signoff: views flow-reports
+flow-signoff: views flow-reports flow-unit-image
 	@mkdir -p $(FLOW_OUT)/logs
 	@echo "$(SIGNOFF) run signoff/mctf.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)  > $(FLOW_OUT)/logs/signoff.log"
 	@$(SIGNOFF) run signoff/mctf.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(FLOW_OUT)/logs/signoff.log 2>&1 \
@@ -172,5 +171,5 @@ flow-signoff: views flow-reports
 flow-backend-clean:
 	rm -rf $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/objects $(VIEW_DIR) \
 	    $(FLOW_OUT)/stamps/cts $(FLOW_OUT)/stamps/shift_hold $(FLOW_OUT)/stamps/global_route $(FLOW_OUT)/stamps/route $(FLOW_OUT)/stamps/eco_func $(FLOW_OUT)/stamps/eco_shift \
-	    $(FLOW_OUT)/stamps/eco_route $(FLOW_OUT)/stamps/eco_reset \
+	    $(FLOW_OUT)/stamps/eco_route \
 	    $(FLOW_OUT)/stamps/final

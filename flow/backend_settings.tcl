@@ -23,6 +23,16 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # Clock tree
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
+# Sink clusters of at most 10 flops within 25 um keep each leaf net short
+set cts_cluster_size 10
+set cts_cluster_diameter_um 25
+# Clock-net repair after the tree, against the clock-path transition limit of the SDCs (90 ps) less a share for
+# the routed wires, which read up to 13% above the placement estimate at the leaves in run 6
+set clock_slew_target_ps 78
+set clock_repair_passes 6
+set clock_repair_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_repair_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_repair_split_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set sram_clock_pins {wclk rclk clk}
 set sram_clock_buffer BUFx6f_ASAP7_75t_L

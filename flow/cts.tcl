@@ -38,13 +38,19 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # Tree
 repair_clock_inverters
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter_um
 
 # Port budgets now follow the tree
 set ::clock_tree_built 1
 read_sdc constraints/mctf_$mode.sdc
 free_scan_enable
 estimate_parasitics -placement
+report_stage "4_cts tree as built" $report_dir/4_cts_tree_built.txt
+
+# Clock nets over the slew target
+source [file dirname [info script]]/clock_repair.tcl
+repair_clock_slew $clock_slew_target_ps
 
 # SRAM clock pins back on the tree
 # The SRAMs' typical view asks for 50 ps of hold on every input, so each SRAM is clocked a little ahead of the
@@ -140,6 +146,9 @@ puts [format "cfg_clk delayed by %d %s cells: mean %.1f ps at slow, %.1f ps shor
 if {$cfg_gap_ps > $cfg_clock_tolerance_ps} { error "cfg_clk is still $cfg_gap_ps ps short of clk" }
 detailed_placement
 estimate_parasitics -placement
+
+# The SRAM feeds and the cfg_clk delay cells load the tree again
+repair_clock_slew $clock_slew_target_ps
 
 write_db $out_dir/4_1_tree.odb
 report_stage "4_cts before repair" $report_dir/4_cts_tree.txt

@@ -13,20 +13,31 @@ source [file dirname [info script]]/backend_report.tcl
 set block [ord::get_db_block]
 set stage [file rootname $stage_output]
 
+# Nets that the repair sessions changed have no wires
 set unrouted 0
-set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    } else {
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+# A database that both repair sessions left unchanged keeps its route
+if {$unrouted == 0} {
+    puts "ECO: the repair sessions changed no net, so the routed database passes on unchanged"
+    write_db $out_dir/$stage_output
+    record_run $stage [dict create drc 0]
+    exit
+}
+
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
 puts "ECO: $unrouted nets left without wires by the repair sessions, $destroyed routed nets cleared"
-if {$unrouted == 0} { error "ECO: no net to route; the stage expects the repair sessions' output" }
 
 detailed_route -output_drc $report_dir/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
 

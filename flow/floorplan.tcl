@@ -52,9 +52,16 @@ foreach name [lsort [array names macro_count]] {
 set row_height 0.27
 set site_width 0.054
 set needed [expr {($cell_area + $macro_area) / $core_utilization}]
-set height_exact [expr {sqrt($needed / $core_aspect)}]
-set core_height [expr {round($height_exact / $row_height) * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+
+# Die at its aspect around the core that the utilization needs, with the core on whole rows and sites
+set margin_x [expr {2 * $core_margin_x_um}]
+set margin_y [expr {2 * $core_margin_y_um}]
+set b [expr {$margin_x + $die_aspect * $margin_y}]
+set height_exact [expr {($b + sqrt($b * $b + 4 * $die_aspect * ($needed - $margin_x * $margin_y))) / (2 * $die_aspect)}]
+set die_height [expr {floor($height_exact / $row_height + 1e-9) * $row_height}]
+set die_width [expr {round($die_aspect * $die_height * 1000) / 1000.0}]
+set core_height [expr {$die_height - $margin_y}]
+set core_width [expr {floor(($die_width - $margin_x) / $site_width + 1e-9) * $site_width}]
 set core_area [expr {$core_width * $core_height}]
 
 lappend report "Core sizing"
@@ -66,16 +73,18 @@ lappend report "  macros:"
 lappend report {*}$lines
 lappend report [format "  macros in all: %.1f um2" $macro_area]
 lappend report [format "  core area needed: (%.1f + %.1f) / %.2f = %.1f um2" $cell_area $macro_area $core_utilization $needed]
-lappend report [format "  height at %.1f:1: sqrt(%.1f / %.1f) = %.2f um, rounded to %d rows: %.2f um" \
-    $core_aspect $needed $core_aspect $height_exact [expr {round($core_height / $row_height)}] $core_height]
-lappend report [format "  width: %.1f x %.2f = %.2f um, on the site grid: %.3f um" $core_aspect $core_height \
-    [expr {$core_aspect * $core_height}] $core_width]
+lappend report [format "  die height at %.1f:1 around that core: %.3f um, rounded down to %d rows: %.3f um" \
+    $die_aspect $height_exact [expr {round($die_height / $row_height)}] $die_height]
+lappend report [format "  die width: %.3f x %.1f = %.3f um" $die_height $die_aspect $die_width]
+lappend report [format "  core: %d rows (%.3f um), %d sites (%.3f um)" [expr {round($core_height / $row_height)}] \
+    $core_height [expr {round($core_width / $site_width)}] $core_width]
 lappend report [format "  core: %.3f x %.3f um = %.1f um2, utilization %.2f%%" $core_width $core_height $core_area \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-set die_width [expr {$core_width + 2 * $core_margin_x_um}]
-set die_height [expr {$core_height + 2 * $core_margin_y_um}]
-lappend report [format "  die: %.3f x %.3f um with margins of %.3f um (x) and %.3f um (y)" $die_width $die_height \
-    $core_margin_x_um $core_margin_y_um]
+lappend report [format "  die: %.3f x %.3f um = %.1f um2, aspect %.4f" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+lappend report [format "  margins: %.3f um left, %.3f um right, %.3f um bottom, %.3f um top" $core_margin_x_um \
+    [expr {$die_width - $core_margin_x_um - $core_width}] $core_margin_y_um \
+    [expr {$die_height - $core_margin_y_um - $core_height}]]
 set handle [open $out_dir/reports/2_floorplan_sizing.txt w]
 puts $handle [join $report \n]
 close $handle

@@ -34,9 +34,10 @@ set plain_flop_modules {mctf_sync mctf_reset_sync}
 
 # Floorplan
 set core_utilization 0.53
-set core_aspect 1.5
+set die_aspect 1.5
 # The left margin is a whole number of M7 pitches, the bottom one a multiple of both the row height and the
-# SRAM pins' M4 pitch.
+# SRAM pins' M4 pitch, and so is the top one, since the die is a whole number of rows high. The right margin
+# takes what the site grid leaves of the die's width.
 set core_margin_x_um 2.176
 set core_margin_y_um 2.16
 set site asap7sc7p5t

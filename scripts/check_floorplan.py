@@ -10,9 +10,12 @@ import sys
 import odb
 from openroad import Design, Tech
 
-# Starting utilization is computed from the synthesized netlist with every flop at its scan twin's area. The core
-# is rounded to whole rows (0.27 um) and sites (0.054 um), which moves it by about 0.1 points at this size.
-UTILIZATION_TOLERANCE = 0.2
+# Starting utilization is computed from the synthesized netlist with every flop at its scan twin's area. The die
+# is rounded down to whole rows (0.27 um) at its aspect and the core to whole sites, so utilization starts at the
+# target or up to 0.3 points above it: one row is 0.25% of the height and, at a fixed aspect, of the width too.
+UTILIZATION_BAND = (0.0, 0.3)
+# The die's width is its height times the aspect, rounded to 1 nm.
+ASPECT_TOLERANCE = 1e-4
 
 database_path = sys.argv[1]
 out_dir = os.environ.get("FLOW_OUT", "build/flow")
@@ -64,12 +67,14 @@ try:
     utilization = 100.0 * total / (microns(core.dx()) * microns(core.dy()))
     target = 100.0 * float(setting("core_utilization"))
     detail = f"{utilization:.2f}% for {len(masters)} cells and macros (target {target:.0f}%)"
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        problems.append(f"starting utilization {utilization:.2f}%, target {target:.2f} +/- {UTILIZATION_TOLERANCE}")
-    width, height = microns(core.dx()), microns(core.dy())
-    aspect = float(setting("core_aspect"))
-    if abs(width / height - aspect) > 0.01:
-        problems.append(f"core {width:.2f} x {height:.2f} um is not {aspect}:1")
+    if not UTILIZATION_BAND[0] <= utilization - target <= UTILIZATION_BAND[1]:
+        problems.append(f"starting utilization {utilization:.2f}%, target {target:.2f} + {UTILIZATION_BAND[0]} "
+                        f"to {UTILIZATION_BAND[1]}")
+    width, height = microns(die.dx()), microns(die.dy())
+    aspect = float(setting("die_aspect"))
+    detail += f", die {width:.3f} x {height:.3f} um ({width / height:.4f}:1)"
+    if abs(width / height - aspect) > ASPECT_TOLERANCE:
+        problems.append(f"die {width:.3f} x {height:.3f} um is not {aspect}:1")
 except OSError as error:
     problems.append(str(error))
 report("utilization", problems, detail)

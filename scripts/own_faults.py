@@ -54,6 +54,22 @@ for inst in gated[:len(gated) - int(0.89 * len(flops))]:
     inst.findITerm('CLK').disconnect()
     inst.findITerm('CLK').connect(clock)
 """,
+    "clock_buffer_weakened": """
+flop = re.compile(r'(DFF|SDF|ASYNC_DFF)\\w*_ASAP7_75t_(L|R|SL)')
+def flops(inst):
+    net = inst.findITerm('Y').getNet()
+    if net is None:
+        return 0
+    return sum(1 for t in net.getITerms() if t.getMTerm().getName() == 'CLK'
+               and flop.fullmatch(t.getInst().getMaster().getName()))
+
+# The tree buffer that drives the most flops becomes a hold buffer, far weaker than any tree buffer
+buffers = sorted((i for i in block.getInsts() if i.getName().startswith('clkbuf_')
+                  and i.getMaster().getName().startswith('BUF')), key=lambda i: i.getName())
+strongest = max(buffers, key=flops)
+assert flops(strongest) > 0, 'no tree buffer drives a flop'
+assert strongest.swapMaster(database.findMaster('HB1xp67_ASAP7_75t_L')), strongest.getName()
+""",
     "vss_rail_missing": """
 for wire in block.findNet('VSS').getSWires():
     for box in list(wire.getWires()):
@@ -170,6 +186,10 @@ def flops_off_gates(name, out):
     return static_check("check-gating", STATIC_DESIGN=plant_database(name), STATIC_OUT=out), root
 
 
+def clock_buffer_weakened(name, out):
+    return static_check("check-clock-slew", STATIC_DESIGN=plant_database(name), STATIC_OUT=out, STATIC_JOBS=1), root
+
+
 def ir_database(name, out):
     copy = os.path.join(out, "mctf_power.toml")
     shutil.copyfile(sources_file, copy)
@@ -196,6 +216,21 @@ def energy_wrapped_difference(name, out):
     edit_text("formal/mctf_energy_reference.sv", os.path.join(work_dir, "formal/mctf_energy_reference.sv"),
               r"difference = .*;", "difference = $signed({1'b0, cur[8*i +: 8] - mc[8*i +: 8]});")
     return static_check("prove-mctf_energy", STATIC_OUT=out), work_dir
+
+
+def reset_sync_stage_removed(name, out):
+    work_dir = root_copy(name)
+    edit_text("rtl/mctf_reset_sync.sv", os.path.join(work_dir, "rtl/mctf_reset_sync.sv"),
+              r"release_q <= meta_q;", "release_q <= reset_n;")
+    return static_check("prove-mctf_reset_sync", STATIC_OUT=out), work_dir
+
+
+# The late copy must be seen to lag, so a checker that allows it no lag must fail
+def reset_sync_zero_edges(name, out):
+    work_dir = root_copy(name)
+    edit_text("formal/mctf_reset_sync_check.sv", os.path.join(work_dir, "formal/mctf_reset_sync_check.sv"),
+              r"late_rst == rst \|\| late_rst == previous_rst", "late_rst == rst")
+    return static_check("prove-mctf_reset_sync", STATIC_OUT=out), work_dir
 
 
 def scan_flop_skipped(name, out):
@@ -236,8 +271,13 @@ FAULTS = {
     "static": [
         ("energy_wrapped_difference", "prove", r"Assert failed in mctf_energy_check", energy_wrapped_difference),
         ("blend_rounding", "prove", r"Assert failed in mctf_blend_lane_check", blend_rounding),
+        ("reset_sync_stage_removed", "prove", r"failed assertion mctf_reset_sync_check", reset_sync_stage_removed),
+        ("reset_sync_zero_edges", "prove", r"failed assertion mctf_reset_sync_check", reset_sync_zero_edges),
         ("slvt_over_limit", "check-vt", r"SLVT share [\d.]+% is over 32%", slvt_over_limit),
         ("flops_off_gates", "check-gating", r"[\d.]+% of flops behind clock gates, under 90%", flops_off_gates),
+        # The fault must put register clock pins over the limit, which run 6's tree keeps far under it
+        ("clock_buffer_weakened", "check-clock-slew",
+         r"func SS: \d+ of \d+ pins over \S+ ps \(.*register and latch clock pins \d+", clock_buffer_weakened),
         ("vss_rail_missing", "ir-sources", r"VSS has no M7 straps", ir_database),
         ("vdd_strap_cut", "ir-sources", r"VDD strap at .* meets no M8 strap", ir_database),
         ("sources_stale", "ir-sources", r"feed points in \S+ were not this database's", sources_stale),

@@ -5,13 +5,17 @@ FLOW_HOME ?= /opt/orfs/flow
 STATIC_OUT ?= build/own_static
 STATIC_DESIGN ?= $(FLOW_OUT)/6_final.odb
 STATIC_POWER ?= signoff/mctf_power.toml
+STATIC_FUNC_SDC ?= constraints/mctf_func.sdc
+STATIC_SHIFT_SDC ?= constraints/mctf_shift.sdc
+# Sessions of the clock slew check that run at once, one thread each
+STATIC_JOBS ?= 3
 STATIC_OPENROAD ?= openroad -python -exit
 SBY ?= sby
-PROOFS := mctf_energy mctf_blend_lane
+PROOFS := mctf_energy mctf_blend_lane mctf_reset_sync
 export FLOW_HOME
 export TMPDIR := /tmp
 
-.PHONY: check-vt check-gating ir-sources prove own-static-checks
+.PHONY: check-vt check-gating check-clock-slew ir-sources prove own-static-checks
 
 # An OpenROAD check with its own log: the result line on success, the end of the log on failure
 define static_check
@@ -26,6 +30,10 @@ check-vt:
 
 check-gating:
 	$(call static_check,clock_gating,$(STATIC_DESIGN) $(STATIC_OUT)/clock_gating.txt,check-gating)
+
+check-clock-slew:
+	$(call static_check,clock_slew,$(STATIC_DESIGN) $(STATIC_FUNC_SDC) $(STATIC_SHIFT_SDC) \
+	    $(STATIC_OUT)/clock_slew.txt $(STATIC_JOBS),check-clock-slew)
 
 ir-sources:
 	$(call static_check,ir_sources,$(STATIC_DESIGN) $(STATIC_POWER) $(STATIC_OUT)/ir_sources.txt,ir-sources)
@@ -47,7 +55,7 @@ prove-%: FORCE
 # Every check runs, and the target fails if any of them does
 own-static-checks:
 	@status=0; \
-	for check in check-vt check-gating ir-sources prove; do \
+	for check in check-vt check-gating check-clock-slew ir-sources prove; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status

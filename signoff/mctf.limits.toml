@@ -120,3 +120,8 @@ max = 17.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15.0
+
+# outline at RTL freeze: 53% starting utilization gives an 18,060 um2 die; the margin is for grid rounding
+[[goal]]
+figure = "die_area_um2"
+max = 18100.0

@@ -81,11 +81,13 @@ from = ["reg_rdata[*]_reg"]
 to = ["scan_out"]
 reason = "the last flops of scan chain 7 are cfg_clk flops; scan_out is read only while shifting, where both clocks are the tester's one clock"
 
-# In the comparison with the RTL (check rtl on run 3's global-route netlist) these registers differed or found no
-# partner: synthesis names the bits of u_energy's register arrays by flat position (difference_q[0][0] to
-# [0][143] in the synthesized netlist), drops bits 8 to 10 of each g_set align_q, and the align_samples_q and
-# group_sum_q[0] bits were left unmatched. The final netlist equals files.synth in equiv.
+# Nothing is retimed. Synthesis's memory passes merge u_energy's register arrays eight words wide and name their
+# flops by flat position (difference_q[0][0] to [0][143], magnitude_q[0..1][0..63], square_q[0..1][0..127]), which
+# check rtl can't pair with the RTL's words. group_sum_q and align_samples_q keep their names but were undecided
+# because their inputs are renamed. Synthesis drops align_q[10:8] of each u_mc.g_set, the low bits of the limit,
+# which is always 7, 15 or 31, so they hold 1. Mapping the energy arrays before those passes keeps the names, but
+# the netlist grows by 0.7% (46,503 cells) and the die at 53% would pass the outline's 18,100 um2.
 [[retimed]]
 registers = ["u_energy.difference_q*", "u_energy.magnitude_q*", "u_energy.square_q*", "u_energy.group_sum_q*",
     "u_mc.align_samples_q*", "u_mc.g_set*.align_q*"]
-reason = "synthesis renames these register bits by flat position or removes some, so they are compared through the random runs"
+reason = "not moved: synthesis renames u_energy's array bits by flat position and drops the constant align_q[10:8], so these are compared through the random runs"

@@ -1,0 +1,115 @@
+# Clock-net slew repair after the tree, sourced by the clock-tree stage
+#
+# The tree builder stops its H-tree at 15 sinks a branch and joins them by one net, so a branch that spans half
+# the die ends in a star of 60 um or more (237 ps at clkbuf_leaf_7_clk_regs/A in run 6). Each clock net whose
+# worst load slew at the slow corner is over the target gets a larger driver, or, where the driver is the largest
+# already, a buffer for the half of its loads farthest from it.
+
+proc clock_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set pin [clock_pin $driver]
+        if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [clock_pin $iterm]
+        if {$pin eq "NULL"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+proc next_size {master sizes} {
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
+    return [lindex $sizes [expr {$index + 1}]]
+}
+
+proc repair_clock_slew {target_ps} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set resized 0
+    set split 0
+    for {set pass 0} {$pass < $::clock_repair_passes} {incr pass} {
+        estimate_parasitics -placement
+        set over {}
+        foreach net [clock_nets $block] {
+            set slew [worst_load_slew $net]
+            if {$slew > $target_ps} { lappend over [list $net $slew] }
+        }
+        puts [format "clock slew repair, pass %d: %d clock nets over %.0f ps" $pass [llength $over] $target_ps]
+        if {![llength $over]} break
+
+        foreach entry $over {
+            lassign $entry net slew
+            set driver [$net getFirstOutput]
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            puts [format "  %s: %.1f ps at %d loads, driven by %s (%s)" [$net getName] $slew \
+                [expr {[$net getITermCount] - 1}] [$inst getName] $master]
+            set larger [next_size $master $::clock_repair_buffers]
+            if {$larger eq ""} { set larger [next_size $master $::clock_repair_gates] }
+            if {$larger ne ""} {
+                replace_cell [$inst getName] $larger
+                incr resized
+                continue
+            }
+
+            # Split the loads across the longer side of their box and buffer the half away from the driver
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set box [[$iterm getInst] getBBox]
+                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+            if {[llength $loads] < 2} continue
+            set xs [lmap load $loads { lindex $load 1 }]
+            set ys [lmap load $loads { lindex $load 2 }]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+            set sorted [lsort -integer -index $axis $loads]
+            set half [expr {[llength $sorted] / 2}]
+            set low [lrange $sorted 0 [expr {$half - 1}]]
+            set high [lrange $sorted $half end]
+            set driver_box [$inst getBBox]
+            set driver_at [expr {$axis == 1 ? ([$driver_box xMin] + [$driver_box xMax]) / 2 : \
+                ([$driver_box yMin] + [$driver_box yMax]) / 2}]
+            set low_mid [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
+            set high_mid [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
+            set far [expr {abs($high_mid - $driver_at) >= abs($low_mid - $driver_at) ? $high : $low}]
+            set cx [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far]) / double($dbu)}]
+            set cy [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far]) / double($dbu)}]
+            set pins [lmap load $far { clock_pin [lindex $load 0] }]
+            set name clkslew_$split
+            set created [insert_buffer -buffer_cell $::clock_repair_split_buffer -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list $cx $cy] -buffer_name $name -net_name ${name}_net]
+            set buffer [$block findInst $name]
+            if {$buffer eq "NULL"} { set buffer [$block findInst [get_full_name $created]] }
+            if {$buffer eq "NULL"} { error "clock slew repair: no buffer $name after insert_buffer ($created)" }
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+            incr split
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set left 0
+    foreach net [clock_nets $block] { if {[worst_load_slew $net] > $target_ps} { incr left } }
+    puts [format "clock slew repair: %d drivers resized, %d buffers added, %d clock nets still over %.0f ps" \
+        $resized $split $left $target_ps]
+    return $left
+}

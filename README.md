@@ -5,8 +5,8 @@ transcoding chip. It filters each 16 x 16 block of 8-bit samples against a
 bilinear quarter-sample prediction from the previous filtered picture, with a
 blend weight chosen from the block's energy and quantizer, and its output is
 bit-exact with the reference model in `model/`. It is hardened as one flat
-ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and about 46,000
-standard cells at 16 lanes.
+ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and about 51,000
+placed standard cells (about 46,000 at synthesis) at 16 lanes.
 
 ![mctf, final layout of run 6](runs/final_run6.png)
 
@@ -42,16 +42,18 @@ unless another run is named.
 | Mutants | 26 of 30, 14 of 20 in control | 96.7%, 95.0% in control (survivors in `doc/verification.rst`) | signoff `mutants`, run 6 |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff `coverage`, run 6 |
 
-The block is **signed off**: the whole `signoff` run of run 6 ended `SIGNOFF PASS mctf: 28 passed` (frozen, antenna, rebuilt, levels,
-faults and record not applicable), with an empty pending list. `signoff run signoff/mctf.toml --release` on the
-same build ended `SIGNOFF PASS mctf: 29 passed`, its `record` check comparing the figures with `runs/signoff.csv`.
+Run 6's database was built stage by stage over several sessions, and its whole `signoff` run ended
+`SIGNOFF PASS`. Since then the reset ports' constraints, the clock tree, the die's outline and synthesis's
+register names have changed (see the review of run 6 in `doc/design_review.rst`), and the block is **not signed
+off** until one `make signoff` from a clean checkout, run 7, has ended `SIGNOFF PASS`. The figures above are run
+6's.
 
 Setup repair may use SLVT cells (`repair_setup` in `flow/backend_load.tcl`); every other step is barred from
 them. The routed ECO (`make flow-eco`) repairs the functional and then the shift mode on the routed database,
 each with parasitics from a separate extraction session, then routes the whole block again from the guides,
 since the router's keep-the-wires ECO mode stopped on DRT-1231 at pins of untouched nets (run 5 and run 6
-records). A last in-place swap (`flow/eco_reset.tcl`) gives the two reset-port delay cells that shift hold
-needs a size that also meets the functional bound on those wires. The final database is that ECO, filled.
+records). When both repair sessions change nothing, the routed database passes on unchanged. The final database
+is that ECO, filled.
 
 ## Tools
 
@@ -69,10 +71,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make flow-place` | Synthesis, floorplan, scan swap and placement into `build/flow` |
 | `make flow-global-route` | The clock tree and global route after placement |
 | `make flow-route` | Detailed route (pinned at 12 threads; 68 minutes in run 3) |
-| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, setup and hold repair in the functional mode and hold repair in the shift mode, a detailed route of the whole block from the guides (69 minutes in run 6), and the reset-port cell swap |
+| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, setup and hold repair in the functional mode and hold repair in the shift mode, and a detailed route of the whole block from the guides (69 minutes in run 6) unless neither session changed a net |
 | `make flow-reports` | Timing reports of the final database in both modes with extracted parasitics, and the congestion map of the global route, in `build/flow/reports` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF abstract with the reserved M7 tracks open, netlist, SDC of both modes, Liberty and SPEF for each corner, each corner in a session of its own |
-| `make own-checks` | The project's own checks on the final database: scan shift, four-state reset, power ratios, idle operand toggles, SLVT share, clock gating, IR source points and the two arithmetic proofs |
+| `make own-checks` | The project's own checks on the final database: scan shift, four-state reset, power ratios, idle operand toggles, SLVT share, clock gating, clock-tree slew at each mode and corner, IR source points, the two arithmetic proofs and the reset synchronizer proof |
 | `make own-check-faults` | Plants a fault for each own check in a copy of its input and requires the check to fail |
 | `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; about four hours from a clean checkout, from the stage times of runs 5 and 6 (not timed as one run). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
