@@ -32,5 +32,5 @@ own-sim-checks own-static-checks: $(FLOW_OUT)/6_final.odb
 # Planted faults start from the own checks' activity files and SPEF
 own-check-faults: own-checks
 
-# Whole rebuild to GDS and views, the sign-off run and the own checks
-signoff: flow-signoff own-checks own-check-faults
+# Whole rebuild to GDS and views, the sign-off run, the own checks and the view SDC check's planted faults
+signoff: flow-signoff views own-checks own-check-faults check-view-sdc-faults

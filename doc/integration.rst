@@ -3,8 +3,9 @@ Ivanhoe-MCTF integration notes
 
 ``mctf`` is delivered as a flat hard macro with its GDS, LEF, Liberty models at
 the slow, typical and fast corners, the routed netlist, SPEF and the SDC files
-of both modes (``make views`` writes them into ``build/views``). This page lists
-what the top level must provide and what it can rely on.
+of both modes at each corner, ``mctf_func_CORNER.sdc`` and
+``mctf_shift_CORNER.sdc`` (``make views`` writes them into ``build/views``).
+This page lists what the top level must provide and what it can rely on.
 
 Outline and pins
 ----------------
@@ -74,6 +75,21 @@ until ``cfg_rst_n`` has risen.
 The port budgets count from the mean clock arrival at the block's registers.
 The timing views carry the clock latency of the routed tree, so the top's
 clock tree must balance to the latency that the views give.
+
+The view SDCs stand alone: plain SDC, no helper. The project's SDCs count each
+budget from a register clock pin near the mean latency; a view SDC gives it as a
+number from the clock edge at ``clk`` or ``cfg_clk``, with that pin's latency
+at the file's corner added to an input delay and taken from an output delay
+(late for ``-max``, early for ``-min``). The latency differs by corner, hence
+one file per corner; each file's header gives the latencies. With the netlist
+and the corner's SPEF a view SDC times as the project's SDC does at sign-off
+(``make check-view-sdc``). With the Liberty model of the same corner, whose arcs
+hold the block's latency, its numbers count from the clock's arrival at the
+macro's clock pin, with ideal or propagated clocks at the top. One line has no
+counterpart in the project's SDC: under ``set_max_delay -ignore_clock_latency``
+OpenSTA leaves a reference pin's latency out of an output delay, so the bound
+on ``scan_out[7]`` from ``cfg_clk`` in the functional mode is written for that
+port with the latency taken off.
 
 Test
 ----

@@ -2,6 +2,8 @@
 # (make -f flow/flow.mk -f flow/backend.mk TARGET)
 
 VIEW_DIR ?= build/views
+VIEW_CHECK_DIR ?= $(FLOW_OUT)/views_check
+STA ?= sta -no_init -exit
 SIGNOFF_OUT ?= build/signoff/mctf
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, after a change that moves the main figures
 SIGNOFF_ARGS ?=
@@ -12,9 +14,12 @@ FUNC_SDC := constraints/mctf_func.sdc
 SHIFT_SDC := constraints/mctf_shift.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CORNER_VIEWS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach view,$(CORNER_VIEWS),$(VIEW_DIR)/mctf_$(mode)_$(view).sdc))
+VIEW_SDC_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach view,$(CORNER_VIEWS),$(VIEW_CHECK_DIR)/view_$(mode)_$(view).passed))
 
 .PHONY: flow-cts flow-global-route flow-route flow-final flow-image flow-unit-image flow-gds flow-reports flow-eco \
-    views flow-signoff flow-backend-clean
+    views view-files flow-signoff flow-backend-clean check-view-sdc check-view-sdc-faults check-view-models
 
 flow-cts: $(FLOW_OUT)/4_cts.odb
 flow-global-route: $(FLOW_OUT)/5_1_global_route.odb
@@ -129,19 +134,20 @@ flow-reports: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/5_1_congestion.png
 	$(call mode_report,6_final,shift)
 	@cat $(FLOW_OUT)/reports/6_final_func.txt $(FLOW_OUT)/reports/6_final_shift.txt
 
-# Hand-off views, each corner's Liberty in a session of its own
-views: $(VIEW_DIR)/mctf.gds $(VIEW_DIR)/mctf.lef $(VIEW_DIR)/mctf.v $(VIEW_DIR)/mctf_func.sdc \
-    $(VIEW_DIR)/mctf_shift.sdc $(foreach view,$(CORNER_VIEWS),$(VIEW_DIR)/mctf_$(view).lib)
+# Hand-off views, each corner's Liberty in a session of its own. The SDC of each mode is written for each corner,
+# since its port budgets carry the block's clock latency at that corner, and each must pass check-view-sdc.
+view-files: $(VIEW_DIR)/mctf.gds $(VIEW_DIR)/mctf.lef $(VIEW_DIR)/mctf.v \
+    $(foreach view,$(CORNER_VIEWS),$(VIEW_DIR)/mctf_$(view).lib)
+
+views: view-files $(VIEW_SDCS) $(VIEW_SDC_CHECKS)
+	@# Copies of the project's SDCs that earlier views held: they need the sign-off helper, so they go
+	@rm -f $(VIEW_DIR)/mctf_func.sdc $(VIEW_DIR)/mctf_shift.sdc
 
 $(VIEW_DIR)/mctf.gds: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEW_DIR)/mctf.v: $(FLOW_OUT)/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEW_DIR)/mctf_%.sdc: constraints/mctf_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -156,12 +162,79 @@ $(VIEW_DIR)/mctf.lef: $(FLOW_OUT)/6_final.odb flow/views.tcl flow/open_tracks.py
 	$(PYTHON) flow/open_tracks.py $@
 	$(PYTHON) flow/check_abstract.py $@
 
-$(VIEW_DIR)/mctf_%.lib: $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_views.sdc flow/views.tcl
+$(VIEW_DIR)/mctf_%.lib $(VIEW_DIR)/mctf_%.spef: $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_views.sdc flow/views.tcl
 	$(call run,views_$*,env VIEW=$* $(OPENROAD) flow/views.tcl)
+
+# For each mode and corner: the stand-alone SDC (flow/view_sdc.tcl); the project's SDC as sign-off reads it, the
+# check's reference (flow/check_view_sdc.tcl in openroad); and the check of the view against it in a fresh sta
+# session with the views alone (flow/check_view_sdc.py, which says what it compares).
+define view_sdc_rules
+$(VIEW_DIR)/mctf_$(1)_$(2).sdc: constraints/mctf_$(1).sdc $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_$(2).spef \
+    flow/view_sdc.tcl $(FLOW_SETTINGS) flow/backend_settings.tcl
+	$$(call run,views_sdc_$(1)_$(2),env VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SOURCE_SDC=$$< VIEW_OUTPUT=$$@ \
+	    $$(OPENROAD) flow/view_sdc.tcl)
+	@tail -1 $(FLOW_OUT)/logs/views_sdc_$(1)_$(2).log
+
+$(VIEW_CHECK_DIR)/source_$(1)_$(2).done: constraints/mctf_$(1).sdc $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_$(2).spef \
+    flow/check_view_sdc.tcl $(FLOW_SETTINGS) flow/backend_settings.tcl
+	@mkdir -p $$(@D)
+	$$(call run,check_view_sdc_source_$(1)_$(2),env CHECK_ROLE=source CHECK_CORNER=$(2) CHECK_SDC=$$< \
+	    CHECK_OUT=$(VIEW_CHECK_DIR)/source_$(1)_$(2) $$(OPENROAD) flow/check_view_sdc.tcl)
+	@touch $$@
+
+$(VIEW_CHECK_DIR)/view_$(1)_$(2).passed: $(VIEW_DIR)/mctf_$(1)_$(2).sdc $(VIEW_CHECK_DIR)/source_$(1)_$(2).done \
+    $(VIEW_DIR)/mctf.v $(VIEW_DIR)/mctf_$(2).spef flow/check_view_sdc.tcl flow/check_view_sdc.py
+	@rm -f $$@
+	STA="$$(STA)" $$(PYTHON) flow/check_view_sdc.py check --mode $(1) --corner $(2) --view $$< \
+	    --reference $(VIEW_CHECK_DIR)/source_$(1)_$(2) --out $(VIEW_CHECK_DIR)/view_$(1)_$(2)
+	@touch $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach view,$(CORNER_VIEWS),$(eval $(call view_sdc_rules,$(mode),$(view)))))
+
+check-view-sdc: $(VIEW_SDC_CHECKS)
+
+# The check must fail on each view with planted faults in tests/cases/views
+check-view-sdc-faults: $(foreach mode,$(VIEW_MODES),$(foreach view,$(CORNER_VIEWS),$(VIEW_CHECK_DIR)/source_$(mode)_$(view).done))
+	STA="$(STA)" $(PYTHON) flow/check_view_sdc.py faults --cases tests/cases/views --reference-dir $(VIEW_CHECK_DIR) \
+	    --out $(VIEW_CHECK_DIR)/faults
+
+# The Liberty models against the block's own timing (flow/check_view_models.py says how), each corner in sta
+# sessions of its own: the ports with the least setup and least hold slack, MODEL_PICK per kind and clock
+# The tolerance is about a third of the clock uncertainty for setup (28 ps); a model further off than that from
+# the block would move a top-level verdict.
+MODEL_PICK ?= 2
+MODEL_TOLERANCE_PS ?= 10
+$(VIEW_CHECK_DIR)/mctf_top.v: $(VIEW_DIR)/mctf.v flow/check_view_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/check_view_models.py wrapper $< $@
+
+define view_model_rules
+$(VIEW_CHECK_DIR)/models_$(1)_block.ports: $(VIEW_DIR)/mctf.v $(VIEW_DIR)/mctf_$(1).spef $(VIEW_DIR)/mctf_func_$(1).sdc \
+    flow/check_view_models.tcl $(FLOW_SETTINGS) flow/backend_settings.tcl
+	@mkdir -p $$(@D)
+	$$(call run,check_view_models_$(1)_block,env MODEL_ROLE=block MODEL_CORNER=$(1) MODEL_PICK=$$(MODEL_PICK) \
+	    MODEL_OUT=$(VIEW_CHECK_DIR)/models_$(1) $$(STA) flow/check_view_models.tcl)
+
+$(VIEW_CHECK_DIR)/models_$(1)_model.ports: $(VIEW_CHECK_DIR)/models_$(1)_block.ports $(VIEW_DIR)/mctf_$(1).lib \
+    $(VIEW_CHECK_DIR)/mctf_top.v $(VIEW_DIR)/mctf_func_$(1).sdc flow/check_view_models.tcl
+	$$(call run,check_view_models_$(1)_model,env MODEL_ROLE=model MODEL_CORNER=$(1) \
+	    MODEL_WRAPPER=$(VIEW_CHECK_DIR)/mctf_top.v MODEL_OUT=$(VIEW_CHECK_DIR)/models_$(1) $$(STA) flow/check_view_models.tcl)
+endef
+$(foreach view,$(CORNER_VIEWS),$(eval $(call view_model_rules,$(view))))
+
+$(VIEW_CHECK_DIR)/models.passed: $(foreach view,$(CORNER_VIEWS),$(VIEW_CHECK_DIR)/models_$(view)_model.ports) \
+    flow/check_view_models.py
+	@rm -f $@
+	$(PYTHON) flow/check_view_models.py compare --dir $(VIEW_CHECK_DIR) --views $(VIEW_DIR) \
+	    --tolerance $(MODEL_TOLERANCE_PS) --out $(FLOW_OUT)/reports/view_models.txt
+	@touch $@
+
+check-view-models: $(VIEW_CHECK_DIR)/models.passed
 
 # Everything from synthesis to the views, then the whole sign-off run. It takes hours, so start it in the
 # background (nohup make -f flow/flow.mk -f flow/backend.mk flow-signoff &) and read its log.
-flow-signoff: views flow-reports flow-unit-image
+# The sign-off run reads the layout alone, so it waits on the view files but not on the view SDCs' check
+flow-signoff: view-files flow-reports flow-unit-image
 	@mkdir -p $(FLOW_OUT)/logs
 	@echo "$(SIGNOFF) run signoff/mctf.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)  > $(FLOW_OUT)/logs/signoff.log"
 	@$(SIGNOFF) run signoff/mctf.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(FLOW_OUT)/logs/signoff.log 2>&1 \
@@ -169,7 +242,7 @@ flow-signoff: views flow-reports flow-unit-image
 	@tail -60 $(FLOW_OUT)/logs/signoff.log
 
 flow-backend-clean:
-	rm -rf $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/objects $(VIEW_DIR) \
+	rm -rf $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/objects $(VIEW_DIR) $(VIEW_CHECK_DIR) \
 	    $(FLOW_OUT)/stamps/cts $(FLOW_OUT)/stamps/shift_hold $(FLOW_OUT)/stamps/global_route $(FLOW_OUT)/stamps/route $(FLOW_OUT)/stamps/eco_func $(FLOW_OUT)/stamps/eco_shift \
 	    $(FLOW_OUT)/stamps/eco_route \
 	    $(FLOW_OUT)/stamps/final

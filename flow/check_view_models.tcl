@@ -1,0 +1,115 @@
+# One side of the comparison of a corner's Liberty model with the block's own timing (flow/check_view_models.py),
+# in an OpenSTA (sta) session of its own for the corner (MODEL_CORNER), with the corner's functional view SDC:
+#   MODEL_ROLE=block: the netlist view mctf.v with the kit's and the SRAM macros' Liberty and the corner's SPEF;
+#     picks the ports to compare (MODEL_PICK per kind and clock: those with the least setup slack and those with
+#     the least hold slack) and looks for paths from an input to an output.
+#   MODEL_ROLE=model: the Liberty view mctf_CORNER.lib, one instance in a wrapper whose ports have mctf's names
+#     (MODEL_WRAPPER), so that the same SDC applies as it stands; the ports of MODEL_OUT_block.ports.
+# Writes MODEL_OUT_ROLE.ports: port, kind, clock, worst setup and hold slack (rise, fall) and the worst path's far
+# end; fields separated by tabs.
+source [file dirname [info script]]/backend_settings.tcl
+set role $::env(MODEL_ROLE)
+set corner $::env(MODEL_CORNER)
+set view_dir $::env(VIEW_DIR)
+set out $::env(MODEL_OUT)
+set sdc $view_dir/mctf_func_$corner.sdc
+
+suppress_msg 1212
+foreach lib [corner_libs $corner_code($corner)] { read_liberty $lib }
+if {$role eq "block"} {
+    read_verilog $view_dir/mctf.v
+    link_design mctf
+    read_sdc $sdc
+    read_spef $view_dir/mctf_$corner.spef
+} else {
+    read_liberty $view_dir/mctf_$corner.lib
+    read_verilog $::env(MODEL_WRAPPER)
+    link_design mctf_top
+    read_sdc $sdc
+}
+
+proc slacks {port} {
+    return [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} { get_property $port $property }]
+}
+
+# Not by expr ?:, which turns the string INF into the number Inf
+proc least {values} {
+    set finite [lsearch -all -inline -not -exact $values INF]
+    if {![llength $finite]} { return INF }
+    return [tcl::mathfunc::min {*}$finite]
+}
+
+# The far end of the worst path through a port, setup or hold
+proc far_end {port kind side} {
+    set option [expr {$kind eq "input" ? "-from" : "-to"}]
+    set ends [find_timing_paths $option $port -path_delay $side]
+    if {![llength $ends]} { return "-" }
+    set path [[lindex $ends 0] path]
+    # A path's pins run from its end back to its start, through the clock tree to the clock port
+    set pins [$path pins]
+    if {$kind eq "input"} { return [get_full_name [lindex $pins 0]] }
+    foreach pin $pins { if {[get_property $pin is_register_clock]} { return [get_full_name $pin] } }
+    return [get_full_name [lindex $pins end]]
+}
+
+# The clock at the port's far end: of the capturing register for an input, of the output delay for an output
+proc port_clock {port} {
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+        set ends [find_timing_paths $option $port -path_delay $side]
+        if {[llength $ends] && ![catch {get_name [[lindex $ends 0] target_clk]} name]} { return $name }
+    }
+    return "-"
+}
+
+if {$role eq "block"} {
+    set pick $::env(MODEL_PICK)
+    set clock_ports {}
+    foreach clock [all_clocks] { foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] } }
+    # Candidates: {kind clock setup hold port}
+    set candidates {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$direction ni {input output} || $name in $clock_ports} continue
+        set values [slacks $port]
+        set setup [least [lrange $values 0 1]]
+        set hold [least [lrange $values 2 3]]
+        if {$setup eq "INF" && $hold eq "INF"} continue
+        lappend candidates [list $direction [port_clock $port] $setup $hold $name]
+    }
+    set picked {}
+    foreach kind {input output} {
+        foreach clock [lsort -unique [lmap candidate $candidates { lindex $candidate 1 }]] {
+            set group [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $candidates $kind] $clock]
+            foreach index {2 3} {
+                set finite [lsearch -all -inline -not -exact -index $index $group INF]
+                foreach candidate [lrange [lsort -real -index $index $finite] 0 [expr {$pick - 1}]] {
+                    if {[lindex $candidate 4] ni $picked} { lappend picked [lindex $candidate 4] }
+                }
+            }
+        }
+    }
+    # Paths from an input straight to an output
+    set through [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay min_max -unconstrained -group_path_count 5]
+    set stream [open ${out}_block.through w]
+    foreach end $through {
+        set pins [[$end path] pins]
+        puts $stream [join [list [get_full_name [lindex $pins end]] [get_full_name [lindex $pins 0]] [$end slack]] \t]
+    }
+    close $stream
+} else {
+    set stream [open ${out}_block.ports]
+    set picked [lmap line [split [string trim [read $stream]] \n] { lindex [split $line \t] 0 }]
+    close $stream
+}
+
+set stream [open ${out}_$role.ports w]
+foreach name $picked {
+    set port [get_ports $name]
+    set kind [get_property $port direction]
+    puts $stream [join [concat [list $name $kind [port_clock $port]] [slacks $port] \
+        [list [far_end $port $kind max] [far_end $port $kind min]]] \t]
+}
+close $stream
+puts "@@check_view_models done"
