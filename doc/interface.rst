@@ -323,7 +323,8 @@ Each reset acts on its own domain only. A reset pin enters its domain through a
 two-flop synchronizer of plain flops on that domain's clock, followed by one more
 flop, so both its assertion and its release take effect on clock edges. The
 logic and the port outputs are in reset from the third edge after the pin falls
-to the third edge after it rises. Clock-gate enables are forced open one edge
+to the third edge after it rises, or the fourth where the pin changes so close
+to an edge that the first flop takes it one edge late. Clock-gate enables are forced open one edge
 earlier, so every gated register with a reset value sees a clock edge while its
 reset is asserted.
 

@@ -35,7 +35,7 @@ define mode_report
 endef
 
 # Clock tree, with timing repair at both corners
-$(eval $(call stamp,cts,$(FLOW_OUT)/3_place.odb flow/cts.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
+$(eval $(call stamp,cts,$(FLOW_OUT)/3_place.odb flow/cts.tcl flow/clock_repair.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/stamps/cts
 	$(call run,4_cts,$(OPENROAD) flow/cts.tcl)
 	$(call mode_report,4_cts,shift)
@@ -48,7 +48,7 @@ $(FLOW_OUT)/4_2_shift_hold.odb: $(FLOW_OUT)/stamps/shift_hold
 	@cat $(FLOW_OUT)/reports/4_2_shift_hold.txt
 
 # Global route and repair
-$(eval $(call stamp,global_route,$(FLOW_OUT)/4_2_shift_hold.odb flow/global_route.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
+$(eval $(call stamp,global_route,$(FLOW_OUT)/4_2_shift_hold.odb flow/global_route.tcl flow/clock_repair.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/stamps/global_route
 	$(call run,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
 	@grep -E 'Total|overflow' $(FLOW_OUT)/logs/5_1_global_route.log | tail -4

@@ -29,6 +29,8 @@ set cts_cluster_diameter_um 25
 # Clock-net repair after the tree, against the clock-path transition limit of the SDCs (90 ps) less a share for
 # the routed wires, which read up to 13% above the placement estimate at the leaves in run 6
 set clock_slew_target_ps 78
+# and again at the global route against the limit less 5 ps
+set clock_slew_routed_target_ps 85
 set clock_repair_passes 6
 set clock_repair_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_repair_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}

@@ -40,13 +40,23 @@ proc next_size {master sizes} {
     return [lindex $sizes [expr {$index + 1}]]
 }
 
-proc repair_clock_slew {target_ps} {
+# With global-route parasitics the repair runs inside an incremental global route, which is closed and reopened
+# so that new and resized nets have routes before they are timed
+proc clock_parasitics {parasitics} {
+    if {$parasitics eq "global_routing"} {
+        global_route -end_incremental
+        global_route -start_incremental
+    }
+    estimate_parasitics -$parasitics
+}
+
+proc repair_clock_slew {target_ps {parasitics placement}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set resized 0
     set split 0
     for {set pass 0} {$pass < $::clock_repair_passes} {incr pass} {
-        estimate_parasitics -placement
+        clock_parasitics $parasitics
         set over {}
         foreach net [clock_nets $block] {
             set slew [worst_load_slew $net]
@@ -106,7 +116,7 @@ proc repair_clock_slew {target_ps} {
         }
     }
     detailed_placement
-    estimate_parasitics -placement
+    clock_parasitics $parasitics
     set left 0
     foreach net [clock_nets $block] { if {[worst_load_slew $net] > $target_ps} { incr left } }
     puts [format "clock slew repair: %d drivers resized, %d buffers added, %d clock nets still over %.0f ps" \

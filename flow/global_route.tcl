@@ -26,6 +26,17 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -congestion_
 estimate_parasitics -global_routing
 report_stage "5_1_global_route before repair" $report_dir/5_1_global_route_before.txt
 
+# Clock nets over the slew target with global-route parasitics
+# The placement estimate of the clock-tree stage read 28% under the extracted slew on a long net in run 7
+# (78 against 100 ps at SS), while the global route read 6% over it, so the routed target is met here.
+source [file dirname [info script]]/clock_repair.tcl
+# A legalization first sets up the placer, which insert_buffer calls on (it crashed in pointOffMacro without)
+global_route -start_incremental
+detailed_placement
+repair_clock_slew $clock_slew_routed_target_ps global_routing
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_clock.rpt
+estimate_parasitics -global_routing
+
 # Repair with global-route parasitics
 repair_design
 global_route -start_incremental
