@@ -83,11 +83,10 @@ reason = "the last flops of scan chain 7 are cfg_clk flops; scan_out is read onl
 
 # Nothing is retimed. Synthesis's memory passes merge u_energy's register arrays eight words wide and name their
 # flops by flat position (difference_q[0][0] to [0][143], magnitude_q[0..1][0..63], square_q[0..1][0..127]), which
-# check rtl can't pair with the RTL's words. group_sum_q and align_samples_q keep their names but were undecided
-# because their inputs are renamed. Synthesis drops align_q[10:8] of each u_mc.g_set, the low bits of the limit,
-# which is always 7, 15 or 31, so they hold 1. Mapping the energy arrays before those passes keeps the names, but
-# the netlist grows by 0.7% (46,503 cells) and the die at 53% would pass the outline's 18,100 um2.
+# check rtl can't pair with the RTL's words. It also drops align_q[10:8] of each u_mc.g_set, the low bits of the
+# limit (always 7, 15 or 31, so they hold 1), and read_q[21] (always 0). Check rtl passes on those with no entry.
+# Mapping the energy arrays before those passes keeps the names, but the netlist grows by 0.7% (46,503 cells), and
+# the die at 53% would then pass the outline's 18,100 um2.
 [[retimed]]
-registers = ["u_energy.difference_q*", "u_energy.magnitude_q*", "u_energy.square_q*", "u_energy.group_sum_q*",
-    "u_mc.align_samples_q*", "u_mc.g_set*.align_q*"]
-reason = "not moved: synthesis renames u_energy's array bits by flat position and drops the constant align_q[10:8], so these are compared through the random runs"
+registers = ["u_energy.difference_q*", "u_energy.magnitude_q*", "u_energy.square_q*"]
+reason = "not moved: synthesis names these array bits by flat position, so they are compared through the random runs"
