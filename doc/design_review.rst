@@ -188,8 +188,12 @@ these fixes.
        register arrays as retimed, which they are not, so they were compared
        only through random runs.
      - medium
-     - See the retimed list and its reasons in the sign-off configuration.
-     - run 7 ``signoff`` ``rtl``
+     - The list names only the three ``u_energy`` arrays that synthesis
+       renames by flat position, and its comment names the constant bits that
+       synthesis removes and why. Mapping the arrays before synthesis kept the
+       names but grew the netlist by 0.7%, past the outline's area.
+     - run 7 ``signoff`` ``rtl`` with the long list, and ``--only rtl`` on run
+       7's database with the short one
    * - 19
      - The README said "signed off" for a database that was built stage by
        stage over several sessions, and gave about 46,000 cells where 51,152
@@ -198,3 +202,9 @@ these fixes.
      - The README names the run and commit of its figures, and says "signed
        off" only for a whole clean run that ended ``SIGNOFF PASS``.
      - run 7 record
+
+Run 7 passed the sign-off checks that cover rows 15, 17 and 18 (``sdc``,
+``constrained``, ``exceptions``, ``goals`` and ``rtl``). It did not close row
+16: two leaf nets of the window's skid clock trees read 97 to 100 ps, one clock
+pin 78.2 ps at TT, and the port skew 48.7 ps, which ``signoff/pending`` lists.
+The repair at the global route that followed is not yet through a whole run.

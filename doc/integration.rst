@@ -1,39 +1,67 @@
 Ivanhoe-MCTF integration notes
 ==============================
 
-``mctf`` is delivered as a flat hard macro with its GDS, LEF, Liberty models at
-the slow, typical and fast corners, the routed netlist, SPEF and the SDC files
-of both modes at each corner, ``mctf_func_CORNER.sdc`` and
-``mctf_shift_CORNER.sdc`` (``make views`` writes them into ``build/views``).
-This page lists what the top level must provide and what it can rely on.
+``mctf`` is a flat hard macro. ``make views`` writes its hand-off set into
+``build/views`` from the final database, and this page gives the top level what
+it needs to place, power, clock and time it. Figures are from run 7, the whole
+``make signoff`` from an empty build folder at commit ``dfe6166``
+(``runs/run7_clean.rst``), which is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - Contents
+   * - ``mctf.gds``
+     - Layout, with the SRAM macros as empty cells of the kit's fakes
+   * - ``mctf.lef``
+     - Abstract with the reserved M7 tracks open
+   * - ``mctf.v``
+     - Routed netlist
+   * - ``mctf_slow.lib``, ``mctf_typical.lib``, ``mctf_fast.lib``
+     - Timing models at SS, TT and FF, each from a session of its own
+   * - ``mctf_slow.spef`` and the other two corners
+     - Parasitics of the routed block
+   * - ``mctf_func_CORNER.sdc``, ``mctf_shift_CORNER.sdc``
+     - Plain SDC of each mode at each corner, with the port budgets as numbers
+   * - ``power/``
+     - Power at TT of the idle, one-in-eight and workload runs, and the SAIF
+       activity files that they used
 
 Outline and pins
 ----------------
 
-The die is 1.5 times as wide as it is tall. Pins sit on the edges that face
-their neighbours:
+The die is 164.430 x 109.620 um (18,024.8 um2), 1.5 times as wide as it is
+tall. The core sits 2.176 um from the left edge and 2.16 um from
+the bottom and top. Pins sit on the edges that face their neighbours:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 10 45
+   :widths: 30 10 15 10 35
 
    * - Ports
+     - Pins
      - Edge
      - Layer
      - Order
    * - ``fetch_*``
+     - 259
      - north
      - M5
      - above the window SRAMs, in bit order
    * - ``cur_*``, ``desc_*``
+     - 196
      - west
      - M4
      - middle of the edge, in bit order
    * - ``filt_*``, ``stat_*``
+     - 164
      - east
      - M4
      - in bit order
    * - ``reg_*``, clocks, resets, scan
+     - 97
      - south
      - M5
      - middle of the edge
@@ -52,60 +80,168 @@ Power
 
 The supply pins are the block's M7 straps, single 0.032 um tracks on free M7
 tracks, VDD and VSS alternating. The top connects them from its M8 straps with
-vias at every crossing. The static IR-drop figure of the block is computed with
-the supply fed only at those crossings, at the M8 pitch that the ``[power]``
-sources of the sign-off configuration state, so a coarser M8 grid at the top
-adds drop. Those sources assume horizontal M8 straps with a VDD and VSS pair
+vias at every crossing. The block's static IR drop is computed with the supply
+fed only at those crossings, for horizontal M8 straps with a VDD and VSS pair
 every 10.8 um, VDD at 2.7 + 10.8k um and VSS at 8.1 + 10.8k um from the die's
-lower edge, so the top must provide that pitch or a finer one. The 3% limit per
-rail is the block's share. Any drop in the top's own
-grid comes on top of it.
+lower edge, so the top must provide that pitch or a finer one. In run 7 the drop
+is 2.18% (15.3 mV) on the worse rail, against the block's share of 3% per rail.
+Any drop in the top's own grid comes on top of it.
 
-Clocks and resets
------------------
+At TT with routed parasitics the standard cells draw 21.27 mW in the workload
+run, 5.33 mW (25.0%) one block in eight and 2.85 mW (13.4%) idle, and the SRAMs
+about 52.8 mW in each.
 
-``clk`` (1.0625 GHz) and ``cfg_clk`` (200 MHz) are asynchronous to each other.
-Every path between them is bounded in the SDC by a maximum delay of one core
-period and is not timed for hold, because the register port crosses by a
-four-phase handshake with held data. The reset pins are asynchronous inputs,
-synchronized inside the block. Their minimum lengths are in the interface page,
-and so is the one order that the block asks for: at power-up ``rst_n`` stays low
-until ``cfg_rst_n`` has risen.
+Clocks
+------
 
-The port budgets count from the mean clock arrival at the block's registers.
-The timing views carry the clock latency of the routed tree, so the top's
-clock tree must balance to the latency that the views give.
+``clk`` (1.0625 GHz) and ``cfg_clk`` (200 MHz) are asynchronous to each other
+and enter on the south edge. Every path between them is bounded by a maximum
+delay of one core period and is not timed for hold, because the register port
+crosses by a four-phase handshake with held data. The block's own trees give
+these insertion delays from the clock pin, over the registers, with routed
+parasitics and 5% OCV:
 
-The view SDCs stand alone: plain SDC, no helper. The project's SDCs count each
-budget from a register clock pin near the mean latency; a view SDC gives it as a
-number from the clock edge at ``clk`` or ``cfg_clk``, with that pin's latency
-at the file's corner added to an input delay and taken from an output delay
-(late for ``-max``, early for ``-min``). The latency differs by corner, hence
-one file per corner; each file's header gives the latencies. With the netlist
-and the corner's SPEF a view SDC times as the project's SDC does at sign-off
-(``make check-view-sdc``). With the Liberty model of the same corner, whose arcs
-hold the block's latency, its numbers count from the clock's arrival at the
-macro's clock pin, with ideal or propagated clocks at the top. One line has no
-counterpart in the project's SDC: under ``set_max_delay -ignore_clock_latency``
-OpenSTA leaves a reference pin's latency out of an output delay, so the bound
-on ``scan_out[7]`` from ``cfg_clk`` in the functional mode is written for that
-port with the latency taken off.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Range (ps)
+     - Spread (ps)
+   * - ``clk``
+     - SS
+     - 292.4
+     - 255.8 to 341.1
+     - 85.4
+   * - ``clk``
+     - TT
+     - 220.3
+     -
+     -
+   * - ``clk``
+     - FF
+     - 179.6
+     - 155.2 to 212.7
+     - 57.6
+   * - ``cfg_clk``
+     - SS
+     - 322.1
+     - 312.9 to 324.6
+     - 11.7
+   * - ``cfg_clk``
+     - TT
+     - 237.9
+     -
+     -
+   * - ``cfg_clk``
+     - FF
+     - 188.7
+     - 185.0 to 190.3
+     - 5.3
+
+The top's tree must deliver ``clk`` and ``cfg_clk`` to the macro's pins at the
+latency of the neighbouring logic, so that the port budgets below hold. Both
+SDCs limit the transition at every pin of the block's trees to 90 ps. Run 7
+misses that on two leaf nets of the window's skid trees (96.9 ps at SS, 100.3 ps
+at FF), which is open.
+
+Port timing
+-----------
+
+The port budgets of the project's SDCs count from the mean clock arrival at the
+block's registers: an input may arrive the budget after that arrival, and an
+output is valid the budget before the next one. The view SDCs give the same
+budgets as numbers from the clock pin, with the latency of their corner, and
+read into a plain ``sta`` session with the views alone (``make check-view-sdc``).
+The Liberty models of run 7 give these worst figures for each group of ports,
+from the clock pin and at a 5 fF load for outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 24 24 24
+
+   * - Ports
+     - Budget (ps)
+     - Setup, SS / TT / FF (ps)
+     - Hold, SS / TT / FF (ps)
+     - Clock to output, SS / TT / FF (ps)
+   * - ``cur_*``
+     - 470
+     - 8.3 / -15.1 / -26.6
+     - 196.1 / 148.3 / 123.0
+     - 566.0 / 417.6 / 334.0
+   * - ``desc_*``
+     - 376
+     - 76.2 / 28.3 / 1.3
+     - 159.5 / 130.9 / 117.7
+     - 683.6 / 500.3 / 402.1
+   * - ``fetch_*``
+     - 518
+     - 67.3 / 18.6 / 9.0
+     - 174.1 / 139.1 / 122.7
+     - 634.5 / 473.4 / 379.9
+   * - ``filt_*``
+     - 376
+     - 122.3 / 86.5 / 69.4
+     - 154.9 / 129.6 / 117.1
+     - 613.3 / 458.8 / 371.0
+   * - ``stat_*``
+     - 423
+     - 141.8 / 103.2 / 87.2
+     - 141.9 / 115.6 / 104.2
+     - 613.1 / 458.7 / 371.2
+   * - ``reg_*`` (``cfg_clk``)
+     - 2,250
+     - -114.6 / -97.1 / -83.7
+     - 234.3 / 174.6 / 142.2
+     - 481.7 / 349.2 / 272.9
+
+The models are nominal: ``write_timing_model`` leaves out the 5% OCV derates
+and writes one table for each arc from the late path, so a model is a little
+optimistic against the block's own timing. ``make check-view-models`` compares
+them at the ports with the least slack (on run 6's database the models read 2 to 36 ps optimistic on setup and input hold, and up to 132 ps on output hold, since the hold arcs of outputs take the late clock-to-output). For sign-off at the
+top, time the block by its netlist and SPEF with the view SDC, or add the
+derates to the model's arcs.
+
+Resets
+------
+
+The reset pins are asynchronous and enter the block through two-flop
+synchronizers. ``rst_n`` must be low for at least 8 ``clk`` cycles, and
+``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles, with both clocks running. At
+power-up ``rst_n`` stays low until ``cfg_rst_n`` has risen. The block's logic is
+in reset from the third or fourth edge after a pin falls to the third or fourth
+edge after it rises, and ready, valid and acknowledge outputs are low all that
+time. Both pins must be high while the scan chains shift.
+
+Registers
+---------
+
+Widths and weights for a new transcode may be written only while
+``STATUS.busy`` is low, and the next transcode's descriptors follow the writes.
+A write while blocks are in flight would reach an unknown number of them.
 
 Test
 ----
 
 Scan shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high, on eight
-chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. SDFHx1 scan flops have only an
-inverted output, so a chain inverts the data once per flop; the chain lengths
-and their inversion parity are written by the flow into
-``build/flow/scan_chains.txt``. The reset synchronizers and the cross-clock
-synchronizers are not on the chains.
+chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, five of 747 flops and three
+of 746. SDFHx1 scan flops have only an inverted output, so a chain inverts the data once per flop,
+and the flow writes the chains, their lengths and inversion parity into
+``build/flow/scan_chains.txt``. Chain 7 passes from ``clk`` flops to ``cfg_clk``
+flops once, through a lockup latch. The reset and cross-clock synchronizers are
+not on the chains. The tester drives ``clk`` and ``cfg_clk`` in phase, and the
+``cfg_clk`` root is delayed after the tree, by seven BUFx4 cells in run 7, to
+within 15 ps of the mean latency of ``clk`` at the clock-tree stage, so that
+paths between them meet hold. At the final layout the ``cfg_clk`` mean is
+322.1 ps against 292.4 ps for ``clk`` at SS, and shift hold is met by 7.3 ps.
 
-In shift the tester drives ``clk`` and ``cfg_clk`` in phase, so paths between the
-two domains are timed there. The ``cfg_clk`` root is delayed after the tree to the
-mean latency of ``clk`` (343 ps against 321 ps at SS in run 6). In run 6 shift
-hold is met at every corner, by +5.5 ps at FF at the least, on the path from
-``cfg_rst_n`` into the first stage of its reset synchronizer. That path is also
-bounded in the functional mode (``set_max_delay 941`` from the reset ports), where
-it has +5.1 ps at SS, so its delay has little room either way; the routed ECO's
-last stage (``flow/eco_reset.tcl``) sets it.
+Estimates
+---------
+
+The SRAM macros have a typical view only, which every corner reads with 10%
+derates instead of 5%. Every figure that passes through an SRAM, the timing of
+the window, blend-buffer and statistics SRAMs' pins, the SRAM share of the
+power and the IR drop near them, rests on that view and is an estimate.

@@ -264,7 +264,8 @@ each gated clock a tree of its own below its gate. Flops are clustered in groups
 of at most 10 within 25 um, each group is driven by a BUFx12f, and the groups
 are joined by an H-tree of BUFx4 to BUFx24 buffers. The builder stops an H-tree
 branch at 15 sinks and joins them by one net, which on this die can span half
-its width, so every clock net is repaired after the tree against a slew target.
+its width, so every clock net is repaired against a slew target after the tree
+and again at the global route.
 Each SRAM clock pin gets a BUFx6f of its own beside it, fed from the point of
 the ungated tree whose arrival comes nearest to 50 ps ahead of the flops' mean,
 because the SRAMs' typical view asks for 50 ps of hold on every input. The
@@ -278,8 +279,9 @@ The specification's limit at the registers' clock pins is 60 ps at TT. On run
 60 ps at TT corresponds to 72 to 90 ps at SS, and 90 ps is also just under a
 tenth of the period (94 ps). Both SDCs set the limit with
 ``set_max_transition 90 -clock_path``. The flow repairs against 78 ps at SS with
-placement parasitics, leaving 12 ps for the routed wires, which read up to 13%
-above that estimate at the leaves in run 6.
+placement parasitics after the tree, and against 85 ps with global-route
+parasitics, which read above the extracted wires (106 against 100 ps on the
+worst net of run 7), while the placement estimate read 28% under them.
 
 .. list-table::
    :header-rows: 1
@@ -290,10 +292,10 @@ above that estimate at the leaves in run 6.
      - Target at SS
    * - Root and H-tree
      - BUFx24 root, BUFx4 to BUFx24
-     - 78 ps estimated, 90 ps routed
+     - 78 ps placed, 85 ps globally routed
    * - Leaf clusters
      - BUFx12f, 10 flops within 25 um
-     - 78 ps estimated, 90 ps routed
+     - 78 ps placed, 85 ps globally routed
    * - Clock gates
      - ICGx1, larger where the repair needs it
      - 90 ps at the output

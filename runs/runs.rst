@@ -113,3 +113,27 @@ clocks are ideal.
      - 0
      - 0 router, 0 deck
      - 7,122.5 (sign-off count)
+   * - 7
+     - clock tree, from an empty build folder
+     - +0.6
+     - 0
+     - +10.0 (FF)
+     -
+     - not run
+     - 7,132.1
+   * - 7
+     - global route
+     - +0.1
+     - 0
+     - +4.4 (FF)
+     - 0
+     - not run
+     - 7,197.9
+   * - 7
+     - detailed route, routed ECO, final, sign-off (``runs/run7_clean.rst``)
+     - -6.2
+     - -21.6
+     - +7.3 (FF, func and shift)
+     - 0
+     - 0 router, 0 deck
+     - 7,122.4 (sign-off count)

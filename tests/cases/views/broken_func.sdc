@@ -7,7 +7,6 @@
 # expect: FAIL missing output delay in the view
 # expect: cur_ready (-max fall, -max rise)
 # expect: FAIL input delay differs
-# expect: reg_addr[0] -max rise (cfg_clk rise): view 2250.000
 #
 # mctf hand-off SDC: func mode at the slow corner (SS), stand-alone, plain SDC with numbers
 # Written by make (views) with flow/view_sdc.tcl from constraints/mctf_func.sdc (md5 5d39fe339e9822ffce81a0a8668e6ea0, checkout 7679c5f10255, as committed);

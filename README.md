@@ -5,55 +5,94 @@ transcoding chip. It filters each 16 x 16 block of 8-bit samples against a
 bilinear quarter-sample prediction from the previous filtered picture, with a
 blend weight chosen from the block's energy and quantizer, and its output is
 bit-exact with the reference model in `model/`. It is hardened as one flat
-ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and about 51,000
-placed standard cells (about 46,000 at synthesis) at 16 lanes.
+ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and 50,920 placed
+standard cells (46,175 at synthesis) at 16 lanes.
 
-![mctf, final layout of run 6](runs/final_run6.png)
+![mctf floorplan of run 7, placed cells by unit](runs/floorplan_units_run7.png)
+
+Current rows and descriptors enter on the west edge. The window SRAMs in the
+north-west hold the reference picture, with the fetch port above them. Motion
+compensation (`u_mc`) and the energy unit fill the middle, the blend lanes run
+to the east edge, where filtered rows and records leave, and the register
+port, clocks, resets and scan pins sit on the south edge.
 
 The RTL is frozen: a change to `rtl/` now needs a reason from a report, a
-review or a failing test. The specification is in `doc/` (`specification.rst`, `interface.rst`,
-`integration.rst`, `design_review.rst`), the run records in `runs/`.
+review or a failing test. The specification is in `doc/` (`specification.rst`,
+`interface.rst`, `integration.rst`, `design_review.rst`, `verification.rst`),
+the run records in `runs/`.
+
+## Status
+
+Release 1.0 is **not signed off**. Run 7, the first whole `make signoff` from an
+empty build folder (commit `dfe6166`, 3 h 47 min), ended `SIGNOFF FAIL mctf (not
+signed off): 24 passed; failed: slack, clocks, electrical`. Each failed item
+stands in `signoff/pending` with its figure and cause:
+
+* setup at SS: -6.2 ps on 7 endpoints (TNS -21.6 ps), into the window's skid
+  registers;
+* port skew of `clk` at SS: 48.7 ps against 47.05 ps;
+* one register clock pin at 78.2 ps against 60 ps at TT;
+* seven scan-enable pins at FF: 323.2 ps against the Liberty's 320 ps.
+
+The own check of the clock-tree slew fails too (100.3 ps against 90 ps on one
+leaf net). The clock misses and the setup miss come from two long leaf nets of
+the window's skid clock trees, which the repair after the tree judged with
+placement parasitics. Commit `17604ef` repairs the clock nets again at the
+global route. On run 7's database that took the worst clock slew at SS from
+106.2 to 82.9 ps at the global route, but it has not been through a whole run.
+
+Checks run on run 7's database after the run, with later commits: the view
+SDCs of commit `7d8ab6a` (both modes at SS, TT and FF) all pass
+`check-view-sdc`, which fails on its three planted cases; `make
+own-check-faults` caught 15 of 15 planted faults; `signoff run --only rtl` with
+the retimed list cut to the three `u_energy` arrays passed; and the same
+database with `signoff/pending` gives `OPEN` for slack and electrical.
+`signoff run --release` was not run, since nothing may be open for it.
+
+Closed since run 6: the reset ports' bound and the hand-named swap stage, the
+die's outline (1.5:1 exactly, 18,025 um2), the retimed list, and the hand-off
+views (stand-alone SDCs with their check, the power view). Run 6's database
+ended `SIGNOFF PASS` but was built stage by stage, and its figures are in
+`runs/run6_eco_full_route.rst`.
 
 ## Targets and results
 
-Figures of run 6 (`runs/run6_eco_full_route.rst`), the whole `make signoff` on the routed ECO's filled database,
-unless another run is named.
+Figures of run 7 (`runs/run7_clean.rst`), the whole `make signoff` at commit
+`dfe6166`, unless another run is named.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Run 7 | Check |
 |---|---|---|---|
 | Block time at 16 lanes (`bench_block_cycles`) | at most 17 cycles | 17.00 | testbench `workload` |
 | Latency, last current row to first filtered row | at most 15 cycles | 13 | testbench `workload` |
 | Lanes | 8 to 16 | 16 | `mctf_pkg` |
-| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 51,152 placed (taps and fill aside) | run 6 |
-| Starting utilization | 53% | 53.14% | floorplan check |
-| Outline | 1.5:1, wider than tall | die 163.544 x 110.430 um (18,060 um2), core 159.192 x 106.110 um | run 6 |
-| Setup at SS, functional | no violation | met: +5.1 ps, TNS 0 (run 5: -3.8 ps on 1 endpoint) | run 6, signoff `slack` |
-| Hold, functional | no violation | met: +9.2 ps at FF, +12.4 ps at SS | run 6, signoff `slack` |
-| Hold in shift mode | no violation | met: +12.4 ps at SS, +11.7 ps at TT, +5.5 ps at FF (run 5: -9.6 ps on the 2 reset-port paths) | run 6, signoff `slack` |
-| Detailed route | no violation | 0 after 68.7 min on 12 threads (the ECO's route of the whole block) | run 6 |
-| DRC, LVS, antennas | clean | DRC 0 (13,211 markers in rules that stock blocks break too; 41 of 204 windows), LVS by connectivity passes, no antenna rule in the kit | run 6, signoff |
-| Clock slew | at most 60 ps at TT | largest 37.5 ps (signoff `clocks`) | run 6 |
-| Static IR drop | 3% | 2.31% (16.2 mV) at the top's M8 crossings | run 6, signoff `ir` |
-| SLVT share | at most 32% of cells | 406 of 51,152 (0.79%) | `make check-vt`, run 6 |
+| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 50,920 placed (taps and fill aside) | signoff |
+| Starting utilization | 53% | 53.24% | floorplan check |
+| Outline | 1.5:1, wider than tall; die at most 18,100 um2 | die 164.430 x 109.620 um (1.5000:1, 18,024.8 um2), core 160.056 x 105.300 um | signoff `goals` |
+| Setup at SS, functional | no violation | **-6.2 ps** on 7 endpoints, TNS -21.6 ps (pending) | signoff `slack` |
+| Hold, functional | no violation | met: +7.3 ps at FF, +26.8 ps at SS | signoff `slack` |
+| Hold in shift mode | no violation | met: +7.3 ps at FF | signoff `slack` |
+| Detailed route | no violation | 0 (ECO route of the whole block, 79.9 min on 12 threads) | flow |
+| DRC, LVS, antennas | clean | DRC 0 (13,865 markers in rules that stock blocks break too), LVS by connectivity passes, no antenna rule in the kit | signoff |
+| Clock slew at clock pins | at most 60 ps at TT | **78.2 ps** at one pin (pending) | signoff `clocks` |
+| Clock-tree slew, every pin | at most 90 ps, every corner | **100.3 ps** at FF, 96.9 ps at SS, on two leaf nets | `make check-clock-slew` |
+| Port skew, clk | at most 47.05 ps | **48.7 ps** at SS (pending) | signoff `clocks` |
+| Static IR drop | 3% | 2.18% (15.3 mV) at the top's M8 crossings | signoff `ir` |
+| SLVT share | at most 32% of cells | 607 of 50,920 (1.19%) | `make check-vt` |
 | Flops behind clock gates | at least 90% | 94.40% (5,648 of 5,983) | `make check-gating` |
-| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 13.3% and 24.9% of 20.43 mW (TT, routed parasitics) | `make check-power`, run 6 |
+| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 13.4% and 25.0% of 21.27 mW (TT, routed parasitics) | `make check-power` |
 | Multiplier and squarer operand toggles, idle | none | 0 | `make check-idle-toggles` |
 | Scan shift | all eight chains | 747 x 5 and 746 x 3 flops shift through | `make check-scan` |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7%, 95.0% in control (survivors in `doc/verification.rst`) | signoff `mutants`, run 6 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff `coverage`, run 6 |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7%, 95.0% in control (survivors in `doc/verification.rst`) | signoff `mutants` |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff `coverage` |
 
-Run 6's database was built stage by stage over several sessions, and its whole `signoff` run ended
-`SIGNOFF PASS`. Since then the reset ports' constraints, the clock tree, the die's outline and synthesis's
-register names have changed (see the review of run 6 in `doc/design_review.rst`), and the block is **not signed
-off** until one `make signoff` from a clean checkout, run 7, has ended `SIGNOFF PASS`. The figures above are run
-6's.
-
-Setup repair may use SLVT cells (`repair_setup` in `flow/backend_load.tcl`); every other step is barred from
-them. The routed ECO (`make flow-eco`) repairs the functional and then the shift mode on the routed database,
-each with parasitics from a separate extraction session, then routes the whole block again from the guides,
-since the router's keep-the-wires ECO mode stopped on DRT-1231 at pins of untouched nets (run 5 and run 6
-records). When both repair sessions change nothing, the routed database passes on unchanged. The final database
-is that ECO, filled.
+Setup repair may use SLVT cells (`repair_setup` in `flow/backend_load.tcl`);
+every other step is barred from them. The routed ECO (`make flow-eco`) repairs
+the functional and then the shift mode on the routed database, each with
+parasitics from a separate extraction session, then routes the whole block again
+from the guides, since the router's keep-the-wires ECO mode stopped on DRT-1231
+at pins of untouched nets (run 5 and run 6 records). When both repair sessions
+change nothing, the routed database passes on unchanged. The final database is
+that ECO, filled.
 
 ## Tools
 
@@ -78,6 +117,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make check-view-models` | The Liberty models against the block's own timing at each corner, with the view SDC, at the ports with the least setup and hold slack; table in `build/flow/reports/view_models.txt`, fails beyond `MODEL_TOLERANCE_PS` (10 ps) |
 | `make own-checks` | The project's own checks on the final database: scan shift, four-state reset, power ratios, idle operand toggles, SLVT share, clock gating, clock-tree slew at each mode and corner, IR source points, the two arithmetic proofs and the reset synchronizer proof |
 | `make own-check-faults` | Plants a fault for each own check in a copy of its input and requires the check to fail |
-| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; about four hours from a clean checkout, from the stage times of runs 5 and 6 (not timed as one run). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; 3 h 47 min from an empty build folder in run 7 (`make -k -j3 signoff`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout.
