@@ -46,7 +46,7 @@ SDCs of commit `7d8ab6a` (both modes at SS, TT and FF) all pass
 `check-view-sdc`, which fails on its three planted cases; `make
 own-check-faults` caught 15 of 15 planted faults; `signoff run --only rtl` with
 the retimed list cut to the three `u_energy` arrays passed; and the same
-database with `signoff/pending` gives `OPEN` for slack and electrical.
+database with `signoff/pending` gives `OPEN` for slack, clocks and electrical.
 `signoff run --release` was not run, since nothing may be open for it.
 
 Closed since run 6: the reset ports' bound and the hand-named swap stage, the
