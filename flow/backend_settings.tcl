@@ -31,6 +31,10 @@ set cts_cluster_diameter_um 25
 set clock_slew_target_ps 78
 # and again at the global route against the limit less 5 ps
 set clock_slew_routed_target_ps 85
+# Register clock pins against sign-off's 60 ps at the typical corner, judged at the slow corner, which reads
+# higher: 55 ps with placement parasitics and 60 ps with the global route's
+set clock_sink_slew_target_ps 55
+set clock_sink_slew_routed_target_ps 60
 set clock_repair_passes 6
 set clock_repair_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_repair_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
@@ -54,6 +58,12 @@ set setup_margin_ps 5
 # specification allows up to 32% SLVT cells.
 set setup_vt_cells {*_ASAP7_75t_SL}
 set hold_margin_ps 10
+# The routed ECO repairs setup further: in run 7 it mended -20.9 ps to +5.0 ps with extracted parasitics, and the
+# whole-block route after it gave -6.2 ps at sign-off.
+set eco_setup_margin_ps 15
+# Electrical repair keeps 10% under the Liberty limits: the route after run 7's ECO left 7 scan-enable pins at
+# 323 ps against the fast corner's 320 ps.
+set repair_design_margins {-slew_margin 10 -cap_margin 10}
 # The platform's *xp* ban covers the delay cells too. Freed for hold repair alone, they took the clock-tree
 # stage's hold repair from 6,604 BUFx2 cells to 4,002 HB4xp67 cells (+4.3% area against +5.1%).
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

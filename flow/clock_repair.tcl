@@ -3,7 +3,12 @@
 # The tree builder stops its H-tree at 15 sinks a branch and joins them by one net, so a branch that spans half
 # the die ends in a star of 60 um or more (237 ps at clkbuf_leaf_7_clk_regs/A in run 6). Each clock net whose
 # worst load slew at the slow corner is over the target gets a larger driver, or, where the driver is the largest
-# already, a buffer for the half of its loads farthest from it.
+# buffer already, a copy of the driver on the same input net for the half of its loads farthest from it. The copy
+# keeps those loads at the same depth of the tree: in run 7 a buffer after the driver (clkslew_28425, 41 ps at SS)
+# made the registers behind it the latest of the block, and u_window.g_skid[1].enable_q_reg 48.7 ps from the mean
+# against the port-skew limit of 47.05 ps. A clock gate at its largest size still gets a buffer after it.
+
+set ::clock_copy_count 0
 
 proc clock_pin {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -22,16 +27,27 @@ proc clock_nets {block} {
     return $nets
 }
 
-proc worst_load_slew {net} {
+# Worst excess of a load's slew at the slow corner over its target, and that slew. Register clock pins have
+# their own target: sign-off holds them to 60 ps at the typical corner, and the leaf net into
+# u_window.g_skid[0].skid_q[63]_reg read 78.2 ps there in run 7 while the nets were repaired against 78 ps.
+proc load_excess {net target sink_target} {
+    set excess -1e9
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [clock_pin $iterm]
         if {$pin eq "NULL"} continue
         set slew [get_property $pin slew_max]
-        if {$slew > $worst} { set worst $slew }
+        set master [[$iterm getInst] getMaster]
+        set sink [expr {[$master isSequential] && ![$master isBlock] && \
+            [lsearch -exact $::clock_repair_gates [$master getName]] < 0}]
+        set limit [expr {$sink ? $sink_target : $target}]
+        if {$slew - $limit > $excess} {
+            set excess [expr {$slew - $limit}]
+            set worst $slew
+        }
     }
-    return $worst
+    return [list $excess $worst]
 }
 
 proc next_size {master sizes} {
@@ -50,7 +66,7 @@ proc clock_parasitics {parasitics} {
     estimate_parasitics -$parasitics
 }
 
-proc repair_clock_slew {target_ps {parasitics placement}} {
+proc repair_clock_slew {target_ps sink_target_ps {parasitics placement}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set resized 0
@@ -59,10 +75,11 @@ proc repair_clock_slew {target_ps {parasitics placement}} {
         clock_parasitics $parasitics
         set over {}
         foreach net [clock_nets $block] {
-            set slew [worst_load_slew $net]
-            if {$slew > $target_ps} { lappend over [list $net $slew] }
+            lassign [load_excess $net $target_ps $sink_target_ps] excess slew
+            if {$excess > 0} { lappend over [list $net $slew] }
         }
-        puts [format "clock slew repair, pass %d: %d clock nets over %.0f ps" $pass [llength $over] $target_ps]
+        puts [format "clock slew repair, pass %d: %d clock nets over %.0f ps, or %.0f ps at a register" $pass \
+            [llength $over] $target_ps $sink_target_ps]
         if {![llength $over]} break
 
         foreach entry $over {
@@ -104,6 +121,25 @@ proc repair_clock_slew {target_ps {parasitics placement}} {
             set far [expr {abs($high_mid - $driver_at) >= abs($low_mid - $driver_at) ? $high : $low}]
             set cx [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far]) / double($dbu)}]
             set cy [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far]) / double($dbu)}]
+            if {[lsearch -exact $::clock_repair_buffers $master] >= 0} {
+                # Numbered across the calls of a session and after copies that an earlier stage made
+                while {[$block findInst clkcopy_$::clock_copy_count] ne "NULL"} { incr ::clock_copy_count }
+                set name clkcopy_$::clock_copy_count
+                set copy [odb::dbInst_create $block [$inst getMaster] $name]
+                set copy_net [odb::dbNet_create $block ${name}_net]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect [[$inst findITerm A] getNet]
+                [$copy findITerm Y] connect $copy_net
+                foreach load $far {
+                    set iterm [lindex $load 0]
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                }
+                $copy setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+                $copy setPlacementStatus PLACED
+                incr split
+                continue
+            }
             set pins [lmap load $far { clock_pin [lindex $load 0] }]
             set name clkslew_$split
             set created [insert_buffer -buffer_cell $::clock_repair_split_buffer -net [get_nets [$net getName]] -load_pins $pins \
@@ -118,8 +154,8 @@ proc repair_clock_slew {target_ps {parasitics placement}} {
     detailed_placement
     clock_parasitics $parasitics
     set left 0
-    foreach net [clock_nets $block] { if {[worst_load_slew $net] > $target_ps} { incr left } }
-    puts [format "clock slew repair: %d drivers resized, %d buffers added, %d clock nets still over %.0f ps" \
+    foreach net [clock_nets $block] { if {[lindex [load_excess $net $target_ps $sink_target_ps] 0] > 0} { incr left } }
+    puts [format "clock slew repair: %d drivers resized, %d drivers copied or buffered, %d clock nets still over %.0f ps" \
         $resized $split $left $target_ps]
     return $left
 }

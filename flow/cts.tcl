@@ -50,7 +50,7 @@ report_stage "4_cts tree as built" $report_dir/4_cts_tree_built.txt
 
 # Clock nets over the slew target
 source [file dirname [info script]]/clock_repair.tcl
-repair_clock_slew $clock_slew_target_ps
+repair_clock_slew $clock_slew_target_ps $clock_sink_slew_target_ps
 
 # SRAM clock pins back on the tree
 # The SRAMs' typical view asks for 50 ps of hold on every input, so each SRAM is clocked a little ahead of the
@@ -148,13 +148,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # The SRAM feeds and the cfg_clk delay cells load the tree again
-repair_clock_slew $clock_slew_target_ps
+repair_clock_slew $clock_slew_target_ps $clock_sink_slew_target_ps
 
 write_db $out_dir/4_1_tree.odb
 report_stage "4_cts before repair" $report_dir/4_cts_tree.txt
 
 # Timing repair at both corners
-repair_design
+repair_design {*}$repair_design_margins
 repair_setup -repair_tns 100 -verbose
 repair_hold -verbose
 detailed_placement

@@ -32,6 +32,7 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
     # hold is repaired.
     global_route -start_incremental
     if {$mode eq "func"} {
+        set ::setup_margin_ps $::eco_setup_margin_ps
         repair_setup -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
     }
     repair_hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose

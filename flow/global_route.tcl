@@ -33,12 +33,12 @@ source [file dirname [info script]]/clock_repair.tcl
 # A legalization first sets up the placer, which insert_buffer calls on (it crashed in pointOffMacro without)
 global_route -start_incremental
 detailed_placement
-repair_clock_slew $clock_slew_routed_target_ps global_routing
+repair_clock_slew $clock_slew_routed_target_ps $clock_sink_slew_routed_target_ps global_routing
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_clock.rpt
 estimate_parasitics -global_routing
 
 # Repair with global-route parasitics
-repair_design
+repair_design {*}$repair_design_margins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
