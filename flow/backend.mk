@@ -73,7 +73,7 @@ $(FLOW_OUT)/objects/5_route.spef: $(FLOW_OUT)/5_route.odb flow/extract.tcl
 	@mkdir -p $(@D)
 	$(call run,5_route_extract,env EXTRACT_INPUT=5_route.odb EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl)
 
-$(eval $(call stamp,eco_func,$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/objects/5_route.spef flow/eco.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
+$(eval $(call stamp,eco_func,$(FLOW_OUT)/5_route.odb $(FLOW_OUT)/objects/5_route.spef flow/eco.tcl flow/port_skew.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
 $(FLOW_OUT)/5_2_eco_func.odb: $(FLOW_OUT)/stamps/eco_func
 	$(call run,5_2_eco_func,env ECO_MODE=func ECO_INPUT=5_route.odb ECO_SPEF=$(FLOW_OUT)/objects/5_route.spef \
 	    ECO_OUTPUT=5_2_eco_func.odb $(OPENROAD) flow/eco.tcl)

@@ -45,9 +45,8 @@ proc report_clock_slew {handle} {
     dict set ::stage_figures clock_network_slew [format %.1f [dict get $worst network]]
 }
 
-# Latency of each register against its clock's mean, over all registers and over those on port paths
-proc report_clock_arrival {handle} {
-    # Scan enable and test mode are constants in both modes
+# Registers on port paths, as a dict of instance names. Scan enable and test mode are constants in both modes.
+proc port_register_names {} {
     set data_inputs {}
     foreach port [all_inputs] {
         if {[get_full_name $port] ni {clk cfg_clk scan_en test_mode}} { lappend data_inputs $port }
@@ -60,6 +59,12 @@ proc report_clock_arrival {handle} {
         set inst [$pin instance]
         if {$inst ne "NULL"} { dict set port_registers [get_full_name $inst] 1 }
     }
+    return $port_registers
+}
+
+# Latency of each register against its clock's mean, over all registers and over those on port paths
+proc report_clock_arrival {handle} {
+    set port_registers [port_register_names]
     foreach clock {clk cfg_clk} {
         lassign [::clock_arrival::measure $clock] name pins means
         if {![dict size $means]} {

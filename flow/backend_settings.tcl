@@ -61,6 +61,12 @@ set hold_margin_ps 10
 # The routed ECO repairs setup further: in run 7 it mended -20.9 ps to +5.0 ps with extracted parasitics, and the
 # whole-block route after it gave -6.2 ps at sign-off.
 set eco_setup_margin_ps 15
+# Port registers farther than the trigger from the mean clock arrival at SS (limit 47.05 ps) move to a leaf net
+# of their branch within the target, up to the distance and load count given (flow/port_skew.tcl)
+set port_skew_trigger_ps 38
+set port_skew_target_ps 25
+set port_skew_distance_um 40
+set port_skew_max_loads 14
 # Electrical repair keeps 10% under the Liberty limits: the route after run 7's ECO left 7 scan-enable pins at
 # 323 ps against the fast corner's 320 ps.
 set repair_design_margins {-slew_margin 10 -cap_margin 10}

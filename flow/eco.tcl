@@ -16,7 +16,15 @@ report_stage "$stage before" $report_dir/${stage}_before.txt
 
 set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_worst [sta::worst_slack_scene [sta::find_scene fast] min]
-if {$setup_worst >= 0 && $hold_worst >= 0} {
+set port_skew_worst 0.0
+if {$mode eq "func"} {
+    source [file dirname [info script]]/port_skew.tcl
+    set port_registers [port_register_names]
+    lassign [port_skew_worst clk $port_registers] port_skew_worst port_skew_register
+    puts [format "ECO: port skew %.1f ps (%s), trim above %.1f ps" $port_skew_worst $port_skew_register \
+        $port_skew_trigger_ps]
+}
+if {$setup_worst >= 0 && $hold_worst >= 0 && $port_skew_worst <= $port_skew_trigger_ps} {
     puts "ECO: nothing to mend in $mode"
 } else {
     # Cells as routed
@@ -31,7 +39,12 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
     # routed database stopped the first ECO (RSZ-0074, a route found to 1 of 4 pins). Shift has 10 ns, so only its
     # hold is repaired.
     global_route -start_incremental
+    set trimmed {}
     if {$mode eq "func"} {
+        set trimmed [trim_port_skew clk $port_registers $port_skew_trigger_ps $port_skew_target_ps \
+            $port_skew_distance_um $port_skew_max_loads]
+        lassign [port_skew_worst clk $port_registers] port_skew_worst port_skew_register
+        puts [format "ECO: port skew %.1f ps (%s) after the trim" $port_skew_worst $port_skew_register]
         set ::setup_margin_ps $::eco_setup_margin_ps
         repair_setup -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
     }
@@ -65,6 +78,7 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
         }
     }
     puts "ECO: [llength $changed] cells changed"
+    foreach net $trimmed { dict set touched [$net getName] $net }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
