@@ -265,7 +265,12 @@ of at most 10 within 25 um, each group is driven by a BUFx12f, and the groups
 are joined by an H-tree of BUFx4 to BUFx24 buffers. The builder stops an H-tree
 branch at 15 sinks and joins them by one net, which on this die can span half
 its width, so every clock net is repaired against a slew target after the tree
-and again at the global route.
+and again at the global route. The repair first sizes the net's driver up. Where
+that driver is already the largest buffer, a copy of it on the same input net
+takes the half of the loads farthest from it, so those loads keep their depth in
+the tree; only a clock gate at its largest size gets a buffer after it. In run 7
+such a buffer after a driver added 41 ps at SS to the registers behind it, and
+they became the latest port registers of the block.
 Each SRAM clock pin gets a BUFx6f of its own beside it, fed from the point of
 the ungated tree whose arrival comes nearest to 50 ps ahead of the flops' mean,
 because the SRAMs' typical view asks for 50 ps of hold on every input. The
@@ -281,7 +286,20 @@ tenth of the period (94 ps). Both SDCs set the limit with
 ``set_max_transition 90 -clock_path``. The flow repairs against 78 ps at SS with
 placement parasitics after the tree, and against 85 ps with global-route
 parasitics, which read above the extracted wires (106 against 100 ps on the
-worst net of run 7), while the placement estimate read 28% under them.
+worst net of run 7), while the placement estimate read 28% under them. Nets into
+register clock pins are repaired against 55 ps (placement) and 60 ps (global
+route) at those pins at SS, since the specification's 60 ps at TT binds there
+and one such pin read 78.2 ps at TT in run 7.
+
+The port budgets count from the mean clock arrival of ``clk``, so every
+register on a port path must be clocked within 5% of the period (47.05 ps) of
+that mean at every corner; SS binds. The tree is balanced on estimated clock
+wires, and the route moves the arrivals apart (run 7: 40.3 ps at the global
+route, 48.7 ps routed). The routed ECO therefore reads the extracted arrivals
+and moves the clock pin of each port register more than 38 ps from the mean to
+a leaf net of the same branch (the same clock gate, or none) within 40 um whose
+registers arrive within 25 ps of the mean, or else to the net into its own leaf
+buffer if that arrives within 25 ps. Timing repair and the route follow.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +313,8 @@ worst net of run 7), while the placement estimate read 28% under them.
      - 78 ps placed, 85 ps globally routed
    * - Leaf clusters
      - BUFx12f, 10 flops within 25 um
-     - 78 ps placed, 85 ps globally routed
+     - 78 ps placed, 85 ps globally routed; at register clock pins 55 ps
+       placed, 60 ps globally routed
    * - Clock gates
      - ICGx1, larger where the repair needs it
      - 90 ps at the output
