@@ -6,7 +6,10 @@
 # buffer already, a copy of the driver on the same input net for the half of its loads farthest from it. The copy
 # keeps those loads at the same depth of the tree: in run 7 a buffer after the driver (clkslew_28425, 41 ps at SS)
 # made the registers behind it the latest of the block, and u_window.g_skid[1].enable_q_reg 48.7 ps from the mean
-# against the port-skew limit of 47.05 ps. A clock gate at its largest size still gets a buffer after it.
+# against the port-skew limit of 47.05 ps. A clock gate at its largest size still gets a buffer after it, and so
+# does every net at the global route: there a copy made in the database left the parasitics estimate inconsistent
+# (EST-0104 at the repair_design after it, run 8's first start), while insert_buffer keeps it in step. The routed
+# ECO's port-skew trim (flow/port_skew.tcl) then mends the port registers behind such buffers.
 
 set ::clock_copy_count 0
 
@@ -121,7 +124,7 @@ proc repair_clock_slew {target_ps sink_target_ps {parasitics placement}} {
             set far [expr {abs($high_mid - $driver_at) >= abs($low_mid - $driver_at) ? $high : $low}]
             set cx [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far]) / double($dbu)}]
             set cy [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far]) / double($dbu)}]
-            if {[lsearch -exact $::clock_repair_buffers $master] >= 0} {
+            if {$parasitics eq "placement" && [lsearch -exact $::clock_repair_buffers $master] >= 0} {
                 # Numbered across the calls of a session and after copies that an earlier stage made
                 while {[$block findInst clkcopy_$::clock_copy_count] ne "NULL"} { incr ::clock_copy_count }
                 set name clkcopy_$::clock_copy_count
