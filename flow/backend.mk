@@ -139,7 +139,7 @@ flow-reports: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/5_1_congestion.png
 view-files: $(VIEW_DIR)/mctf.gds $(VIEW_DIR)/mctf.lef $(VIEW_DIR)/mctf.v \
     $(foreach view,$(CORNER_VIEWS),$(VIEW_DIR)/mctf_$(view).lib)
 
-views: view-files $(VIEW_SDCS) $(VIEW_SDC_CHECKS)
+views: view-files $(VIEW_SDCS) $(VIEW_SDC_CHECKS) $(VIEW_DIR)/port_timing.txt
 	@# Copies of the project's SDCs that earlier views held: they need the sign-off helper, so they go
 	@rm -f $(VIEW_DIR)/mctf_func.sdc $(VIEW_DIR)/mctf_shift.sdc
 
@@ -164,6 +164,10 @@ $(VIEW_DIR)/mctf.lef: $(FLOW_OUT)/6_final.odb flow/views.tcl flow/open_tracks.py
 
 $(VIEW_DIR)/mctf_%.lib $(VIEW_DIR)/mctf_%.spef: $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_views.sdc flow/views.tcl
 	$(call run,views_$*,env VIEW=$* $(OPENROAD) flow/views.tcl)
+
+# The worst port timing of the Liberty models by port group, for the integration notes
+$(VIEW_DIR)/port_timing.txt: $(foreach view,$(CORNER_VIEWS),$(VIEW_DIR)/mctf_$(view).lib) scripts/liberty_ports.py
+	$(PYTHON) scripts/liberty_ports.py $(VIEW_DIR) > $@.new && mv $@.new $@
 
 # For each mode and corner: the stand-alone SDC (flow/view_sdc.tcl); the project's SDC as sign-off reads it, the
 # check's reference (flow/check_view_sdc.tcl in openroad); and the check of the view against it in a fresh sta
