@@ -203,6 +203,39 @@ these fixes.
        off" only for a whole clean run that ended ``SIGNOFF PASS``.
      - run 7 record
 
+   * - 20
+     - Run 7's clock-net repair split a net whose driver was the largest buffer
+       by a buffer after the driver, 41 ps at SS, so the registers behind it
+       became the latest port registers (48.7 ps from the mean against
+       47.05 ps), and the route moved the arrivals apart by 8 ps more than the
+       global route's estimate.
+     - high
+     - The repair after the tree copies the driver onto its own input net for
+       the far half of the loads; the routed ECO moves each port register more
+       than 38 ps from the mean to a leaf net of its branch near the mean.
+     - run 8: port skew 33.5 ps at SS in the flow's report
+   * - 21
+     - Register clock pins were repaired against the same target as buffer
+       inputs (78 ps at SS), while sign-off holds them to 60 ps at TT, and one
+       read 78.2 ps in run 7.
+     - medium
+     - A target of its own for register clock pins: 55 ps at SS with placement
+       parasitics, 60 ps with the global route's.
+     - run 8: 57.8 ps at SS in the flow's report; ``check-clock-slew`` 74.3 ps
+       worst pin
+   * - 22
+     - The routed ECO mended setup to +5 ps, and the route of the whole block
+       after it took 11 ps, leaving -6.2 ps at sign-off in run 7.
+     - medium
+     - The routed ECO repairs setup to +15 ps.
+     - run 8: +10.6 ps after the route, ``slack`` passed
+   * - 23
+     - Seven scan-enable pins were 3 ps over the fast corner's 320 ps in run 7.
+     - low
+     - ``repair_design`` keeps a 10% margin at the tree and the global route.
+     - open: run 8 has 35 pins over at SS after the ECO's route
+       (``signoff/pending``)
+
 Run 7 passed the sign-off checks that cover rows 15, 17 and 18 (``sdc``,
 ``constrained``, ``exceptions``, ``goals`` and ``rtl``). It did not close row
 16: two leaf nets of the window's skid clock trees read 97 to 100 ps, one clock

@@ -137,3 +137,28 @@ clocks are ideal.
      - 0
      - 0 router, 0 deck
      - 7,122.4 (sign-off count)
+   * - 8
+     - clock tree, from an empty build folder
+     - +0.6
+     - 0
+     - +9.8 (FF)
+     -
+     - not run
+     - 7,133.6
+   * - 8
+     - global route
+     - -1.0
+     - -1.0
+     - +6.4 (FF)
+     - 0
+     - not run
+     - 7,198.8
+   * - 8
+     - detailed route, routed ECO, final (``runs/run8_clean.rst``); sign-off
+       ``slack`` passed
+     - +10.6 (flow)
+     - 0
+     - +7.6 (FF, flow)
+     - 0
+     - 0 router
+     - 7,215.1 (flow, before fill)

@@ -23,41 +23,30 @@ the run records in `runs/`.
 
 ## Status
 
-Release 1.0 is **not signed off**. Run 7, the first whole `make signoff` from an
-empty build folder (commit `dfe6166`, 3 h 47 min), ended `SIGNOFF FAIL mctf (not
-signed off): 24 passed; failed: slack, clocks, electrical`. Each failed item
-stands in `signoff/pending` with its figure and cause:
+Release 1.0 is **not signed off**. Run 8 (`runs/run8_clean.rst`), the second
+whole `make signoff` from an empty build folder (commit `7c82375`, 4 h 0 min to
+the views and own checks), closed the setup, port-skew and clock-slew misses of
+run 7: setup at SS is +10.6 ps in the flow and the `slack` check passes in both
+modes at every corner, the port skew of `clk` is 33.5 ps against 47.05 ps, and
+the worst clock-tree pin is 74.3 ps against 90 ps. Every own check passed.
 
-* setup at SS: -6.2 ps on 7 endpoints (TNS -21.6 ps), into the window's skid
-  registers;
-* port skew of `clk` at SS: 48.7 ps against 47.05 ps;
-* one register clock pin at 78.2 ps against 60 ps at TT;
-* seven scan-enable pins at FF: 323.2 ps against the Liberty's 320 ps.
+Open:
 
-The own check of the clock-tree slew fails too (100.3 ps against 90 ps on one
-leaf net). The clock misses and the setup miss come from two long leaf nets of
-the window's skid clock trees, which the repair after the tree judged with
-placement parasitics. Commit `17604ef` repairs the clock nets again at the
-global route. On run 7's database that took the worst clock slew at SS from
-106.2 to 82.9 ps at the global route, but it has not been through a whole run.
+* `electrical`: 35 pins at SS (52 at FF) over the Liberty's 320 ps transition,
+  worst `_77462_/A2` at 340.4 ps, in `signoff/pending`; not yet analysed.
+* Run 8's own `signoff` step was killed by the out-of-memory killer, because two
+  more `signoff` runs on the same build were started beside it. The judgement of
+  its database comes from the run with the emptied pending list (commit
+  `6257f05`), which had not finished all checks when the record was written;
+  `signoff run --release` did not finish either.
 
-Checks run on run 7's database after the run, with later commits: the view
-SDCs of commit `7d8ab6a` (both modes at SS, TT and FF) all pass
-`check-view-sdc`, which fails on its three planted cases; `make
-own-check-faults` caught 15 of 15 planted faults; `signoff run --only rtl` with
-the retimed list cut to the three `u_energy` arrays passed; and the same
-database with `signoff/pending` gives `OPEN` for slack, clocks and electrical.
-`signoff run --release` was not run, since nothing may be open for it.
-
-Closed since run 6: the reset ports' bound and the hand-named swap stage, the
-die's outline (1.5:1 exactly, 18,025 um2), the retimed list, and the hand-off
-views (stand-alone SDCs with their check, the power view). Run 6's database
-ended `SIGNOFF PASS` but was built stage by stage, and its figures are in
-`runs/run6_eco_full_route.rst`.
+Run 6's database ended `SIGNOFF PASS` but was built stage by stage; run 7 is in
+`runs/run7_clean.rst`.
 
 ## Targets and results
 
-Figures of run 7 (`runs/run7_clean.rst`), the whole `make signoff` at commit
+Figures of run 7 (`runs/run7_clean.rst`); run 8 changed the setup, clock-slew and
+port-skew figures given under Status. Run 7 is the whole `make signoff` at commit
 `dfe6166`, unless another run is named.
 
 | Target | Limit | Run 7 | Check |
