@@ -174,3 +174,8 @@ Noticed and left alone
   from placement, not from routing; its cause was not found.
 * ``make own-check-faults`` and ``check-view-models`` were not run on this
   database.
+
+Pictures: ``runs/floorplan_units_run8.png`` (placed cells by unit) and
+``runs/congestion_run8.png`` (global route), written by the run's make. The
+filled layout picture is made in the sign-off step's part of make, which was
+killed, so run 8 has none.
