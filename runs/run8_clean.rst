@@ -119,12 +119,16 @@ failed ``electrical``::
   fail slew/func/SS: 35 pins over; worst _77462_/A2 0.3404 ns (at most 0.32)
   fail slew/func/FF: 52 pins over; worst _77462_/A2 0.3612 ns (at most 0.32)
 
-The shift items repeat the functional ones. The cause is not analysed: run 7
+The shift items repeat the functional ones. The 20 worst pins are all A2 inputs
+at 336 to 340 ps at SS, which reads as one high-fanout net. The cause is not
+analysed: run 7
 had 7 pins 3 ps over at FF alone, and ``repair_design`` now keeps a 10% margin
 at the global route, so the misses come after it (the routed ECO or its route of
 the whole block). The row stands in ``signoff/pending``. The other checks
-(``clocks``, ``drc``, ``lvs``, ``power``, ``ir`` and the rest) had not reported
-when this record was written.
+(``clocks``, ``drc``, ``power``, ``ir``, ``mutants``, ``gatesim`` and the
+rest) had not reported after 23 minutes, when the session's time ran out and
+both runs were stopped; ``lvs`` had passed. The ``--release`` run had reached
+the same point.
 
 Own checks, all passed in the run: SLVT 812 of 50,943 cells (1.59%), 94.40% of
 flops behind clock gates, all eight chains shift (747 x 5, 746 x 3), four-state

@@ -37,8 +37,10 @@ Open:
 * Run 8's own `signoff` step was killed by the out-of-memory killer, because two
   more `signoff` runs on the same build were started beside it. The judgement of
   its database comes from the run with the emptied pending list (commit
-  `6257f05`), which had not finished all checks when the record was written;
-  `signoff run --release` did not finish either.
+  `6257f05`), which was stopped after 23 minutes with `clocks`, `drc`,
+  `power`, `ir`, `mutants`, `gatesim` and the rest not yet reported;
+  `signoff run --release` was stopped at the same point. Those checks are open
+  for run 8's database.
 
 Run 6's database ended `SIGNOFF PASS` but was built stage by stage; run 7 is in
 `runs/run7_clean.rst`.
