@@ -176,8 +176,10 @@ Noticed and left alone
 * The wire length grew by 16% from run 6 to run 7. Placement's legalized HPWL
   was already 15.7% higher (251,891 against 217,783 um), so the growth comes
   from placement, not from routing; its cause was not found.
-* ``make own-check-faults`` and ``check-view-models`` were not run on this
-  database.
+* ``make own-check-faults`` started after the flow's own checks and caught 11
+  planted faults before the session's stop ended it; the last two
+  (``clock_buffer_weakened``, ``vss_rail_missing``) were cut off by that stop
+  and are not results. ``check-view-models`` was not run on this database.
 
 Pictures: ``runs/floorplan_units_run8.png`` (placed cells by unit) and
 ``runs/congestion_run8.png`` (global route), written by the run's make. The
