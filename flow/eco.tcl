@@ -24,7 +24,14 @@ if {$mode eq "func"} {
     puts [format "ECO: port skew %.1f ps (%s), trim above %.1f ps" $port_skew_worst $port_skew_register \
         $port_skew_trigger_ps]
 }
-if {$setup_worst >= 0 && $hold_worst >= 0 && $port_skew_worst <= $port_skew_trigger_ps} {
+# Slew and capacitance over the Liberty limits with extracted parasitics. Run 8's sign-off found 35 pins over
+# 320 ps at SS: one net of 106 loads (net7478, the A2 pins of AO21 cells) with its buffer about 25 um from them,
+# which the global route's estimate had kept under the limit less its margin.
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "ECO: $slew_violations slew and $cap_violations capacitance violations in $mode with extracted parasitics"
+if {$setup_worst >= 0 && $hold_worst >= 0 && $port_skew_worst <= $port_skew_trigger_ps
+        && $slew_violations == 0 && $cap_violations == 0} {
     puts "ECO: nothing to mend in $mode"
 } else {
     # Cells as routed
@@ -45,6 +52,13 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $port_skew_worst <= $port_skew_trig
             $port_skew_distance_um $port_skew_max_loads]
         lassign [port_skew_worst clk $port_registers] port_skew_worst port_skew_register
         puts [format "ECO: port skew %.1f ps (%s) after the trim" $port_skew_worst $port_skew_register]
+        # Electrical repair first, with the margins of the repair stages before routing, so that setup repair
+        # times the buffers that it adds. On run 8's routed database it added 5 buffers on 7 nets, one a BUFx24
+        # between net7478's driver and 86 of its loads. The new nets have no parasitics until the ECO route.
+        # The nets are the same in both modes, so the shift session leaves this to the functional one.
+        repair_design {*}$repair_design_margins
+        puts "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance\
+            violations after electrical repair (new nets without parasitics)"
         set ::setup_margin_ps $::eco_setup_margin_ps
         repair_setup -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
     }
