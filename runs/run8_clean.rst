@@ -138,6 +138,39 @@ against 90 ps; run 7: 100.3 ps), IR source points, the reset-synchronizer and
 arithmetic proofs, the six view SDCs against the project's SDCs, and the view
 SDC check failed on its three planted cases.
 
+Later reading of run 8's database
+---------------------------------
+
+The next session ran ``signoff run signoff/mctf.toml --only clocks,drc,power,
+ir,mutants,gatesim,rtl,sdc,constrained,exceptions,routing,macros,goals`` on run
+8's build, at commit ``6257f05``, alone on the machine. ``clocks`` (16 items),
+``drc`` (3), ``power`` (4), ``ir`` (2), ``mutants`` (96.7% and 95.0% in control,
+two survivors, as in run 7), ``gatesim`` (22), ``rtl`` (7), ``sdc`` (23),
+``constrained`` (19), ``exceptions`` (3), ``routing`` (6) and ``macros`` (15)
+passed. ``goals`` ended in error, since its figures (``bench_block_cycles``,
+``die_area_um2`` and the rest) come from checks that ``--only`` left out; it is
+no result.
+
+The electrical misses are one net: ``net7478``, driven by ``place7478``
+(BUFx10, inserted by ``repair_design`` at placement) at (161, 32) um, with its
+106 loads, the A2 pins of AO21x1 cells, between y = 57 and 64 um. The driver's
+output slew is 101 ps at SS, and the 25 to 31 um of routed wire to the loads
+take the far pins to 340 ps. A larger driver does not help: with the same
+extracted parasitics, BUFx16f gives 352.5 ps and BUFx24 349.7 ps at
+``_77462_/A2``. ``repair_design`` with the routed parasitics (10% margin) put a
+BUFx24 at (158.7, 42.4) um in front of 86 of the loads, and buffered four more
+nets of 48 to 76 loads, one of them a branch of the scan-enable tree, which the
+repair sessions leave free (5 buffers; the tool counts 7 nets). The routed ECO now does this before its setup repair (commit
+``26f1c17``); the route after it was not run on run 8's database.
+
+``make check-view-models`` on run 8's views failed against its 10 ps tolerance
+over 192 figures: at the input ports the models read 4 to 31 ps optimistic on
+setup and hold at SS (the block's figures carry the 5% OCV derates, which
+``write_timing_model`` leaves out), and on output hold up to 195.8 ps
+optimistic at SS (``desc_ready``, 189.0 ps in the block, 384.8 ps in the
+model), since the model's hold arc of an output takes the late clock-to-output.
+The report is ``build/flow/reports/view_models.txt``.
+
 Before and after
 ----------------
 
@@ -179,7 +212,7 @@ Noticed and left alone
 * ``make own-check-faults`` started after the flow's own checks and caught 11
   planted faults before the session's stop ended it; the last two
   (``clock_buffer_weakened``, ``vss_rail_missing``) were cut off by that stop
-  and are not results. ``check-view-models`` was not run on this database.
+  and are not results. ``check-view-models`` ran later (above).
 
 Pictures: ``runs/floorplan_units_run8.png`` (placed cells by unit) and
 ``runs/congestion_run8.png`` (global route), written by the run's make. The
