@@ -52,11 +52,15 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $port_skew_worst <= $port_skew_trig
             $port_skew_distance_um $port_skew_max_loads]
         lassign [port_skew_worst clk $port_registers] port_skew_worst port_skew_register
         puts [format "ECO: port skew %.1f ps (%s) after the trim" $port_skew_worst $port_skew_register]
-        # Electrical repair first, with the margins of the repair stages before routing, so that setup repair
-        # times the buffers that it adds. On run 8's routed database it added 5 buffers on 7 nets, one a BUFx24
-        # between net7478's driver and 86 of its loads. The new nets have no parasitics until the ECO route.
-        # The nets are the same in both modes, so the shift session leaves this to the functional one.
-        repair_design {*}$repair_design_margins
+        # Electrical repair first, so that setup repair times the buffers that it adds, against the Liberty
+        # limits without the margins of the stages before routing: these parasitics are extracted. The new nets
+        # have no parasitics until the ECO route, so setup repair times them by wire-load model. In run 9 the
+        # 10% margin added 5 buffers on 7 nets: the BUFx24 in front of 86 of net7478's loads took them from
+        # 340 ps to 186 ps after the route, and a BUFx16f on a net that met the limit (net6247, 70 loads) put
+        # 35 ps into the path that missed setup by 0.13 ps at sign-off. Without the margin, the same database
+        # gets one buffer, on net7478. The nets are the same in both modes, so the shift session leaves this to
+        # the functional one.
+        repair_design
         puts "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance\
             violations after electrical repair (new nets without parasitics)"
         set ::setup_margin_ps $::eco_setup_margin_ps
