@@ -233,11 +233,28 @@ these fixes.
      - Seven scan-enable pins were 3 ps over the fast corner's 320 ps in run 7.
      - low
      - ``repair_design`` keeps a 10% margin at the tree and the global route.
-     - open: run 8 has 35 pins over at SS after the ECO's route
+     - run 8: 35 pins over at SS after the ECO's route (row 24); run 9:
+       ``electrical`` passed
+   * - 24
+     - A net of 106 loads (``net7478``) had its buffer about 28 um from them;
+       the global route's estimate kept it under the limit less 10%, and the
+       routed wires took the far pins to 340 ps against 320 ps in run 8.
+     - medium
+     - The routed ECO repairs slew and capacitance with the extracted
+       parasitics before setup repair.
+     - run 9: 186 ps at those pins, ``electrical`` passed
+   * - 25
+     - That repair kept the 10% margin of the stages before routing, and in
+       run 9 buffered a net that met the limit on a path that setup repair
+       then timed by wire-load model: setup missed by 0.133 ps at SS.
+     - medium
+     - The routed ECO repairs against the Liberty limits alone.
+     - open: commit ``7410cbb``, not yet through a whole run
        (``signoff/pending``)
 
 Run 7 passed the sign-off checks that cover rows 15, 17 and 18 (``sdc``,
 ``constrained``, ``exceptions``, ``goals`` and ``rtl``). It did not close row
 16: two leaf nets of the window's skid clock trees read 97 to 100 ps, one clock
-pin 78.2 ps at TT, and the port skew 48.7 ps, which ``signoff/pending`` lists.
-The repair at the global route that followed is not yet through a whole run.
+pin 78.2 ps at TT, and the port skew 48.7 ps. Runs 8 and 9 closed row 16:
+``clocks`` passed on both, with the worst clock-tree pin at 74.3 and 78.1 ps
+against 90 ps in the own check.

@@ -3,9 +3,10 @@ Ivanhoe-MCTF integration notes
 
 ``mctf`` is a flat hard macro. ``make views`` writes its hand-off set into
 ``build/views`` from the final database, and this page gives the top level what
-it needs to place, power, clock and time it. Figures are from run 7, the whole
-``make signoff`` from an empty build folder at commit ``dfe6166``
-(``runs/run7_clean.rst``), which is not signed off.
+it needs to place, power, clock and time it. Figures are from run 9, the whole
+``make signoff`` from an empty build folder at commit ``26f1c17``
+(``runs/run9_clean.rst``), which is not signed off: one endpoint misses setup
+at SS by 0.133 ps.
 
 .. list-table::
    :header-rows: 1
@@ -83,13 +84,13 @@ tracks, VDD and VSS alternating. The top connects them from its M8 straps with
 vias at every crossing. The block's static IR drop is computed with the supply
 fed only at those crossings, for horizontal M8 straps with a VDD and VSS pair
 every 10.8 um, VDD at 2.7 + 10.8k um and VSS at 8.1 + 10.8k um from the die's
-lower edge, so the top must provide that pitch or a finer one. In run 7 the drop
+lower edge, so the top must provide that pitch or a finer one. In run 9 the drop
 is 2.18% (15.3 mV) on the worse rail, against the block's share of 3% per rail.
 Any drop in the top's own grid comes on top of it.
 
-At TT with routed parasitics the standard cells draw 21.27 mW in the workload
-run, 5.33 mW (25.0%) one block in eight and 2.85 mW (13.4%) idle, and the SRAMs
-about 52.8 mW in each.
+At TT with routed parasitics the standard cells draw 21.31 mW in the workload
+run, 5.36 mW (25.1%) one block in eight and 2.88 mW (13.5%) idle, and the SRAMs
+about 52.8 mW in each (``power/mctf_power.txt`` of run 9's views).
 
 Clocks
 ------
@@ -112,40 +113,41 @@ parasitics and 5% OCV:
      - Spread (ps)
    * - ``clk``
      - SS
-     - 292.4
-     - 255.8 to 341.1
-     - 85.4
+     - 293.3
+     - 259.4 to 333.4
+     - 74.0
    * - ``clk``
      - TT
-     - 220.3
+     - 220.6
      -
      -
    * - ``clk``
      - FF
-     - 179.6
-     - 155.2 to 212.7
-     - 57.6
+     - 179.4
+     - 157.5 to 210.3
+     - 52.8
    * - ``cfg_clk``
      - SS
-     - 322.1
-     - 312.9 to 324.6
-     - 11.7
+     - 322.3
+     - 313.0 to 325.1
+     - 12.1
    * - ``cfg_clk``
      - TT
-     - 237.9
+     - 238.1
      -
      -
    * - ``cfg_clk``
      - FF
-     - 188.7
-     - 185.0 to 190.3
-     - 5.3
+     - 188.9
+     - 185.1 to 190.8
+     - 5.7
 
 The top's tree must deliver ``clk`` and ``cfg_clk`` to the macro's pins at the
 latency of the neighbouring logic, so that the port budgets below hold. Both
-SDCs limit the transition at every pin of the block's trees to 90 ps. Run 7
-misses that on two leaf nets of the window's skid trees (96.9 ps at SS, 100.3 ps
-at FF), which is open.
+SDCs limit the transition at every pin of the block's trees to 90 ps; in run 9
+the worst pin reads 78.1 ps (func SS, ``make check-clock-slew``). The SS and FF
+figures above are the flow's report of the final database; TT is the mean that
+``signoff`` measured.
 
 Port timing
 -----------
@@ -155,8 +157,9 @@ block's registers: an input may arrive the budget after that arrival, and an
 output is valid the budget before the next one. The view SDCs give the same
 budgets as numbers from the clock pin, with the latency of their corner, and
 read into a plain ``sta`` session with the views alone (``make check-view-sdc``).
-The Liberty models of run 7 give these worst figures for each group of ports,
-from the clock pin and at a 5 fF load for outputs:
+The Liberty models of run 9 give these worst figures for each group of ports,
+from the clock pin and at a 5 fF load for outputs (``port_timing.txt`` in the
+views, written by ``scripts/liberty_ports.py``):
 
 .. list-table::
    :header-rows: 1
@@ -169,34 +172,34 @@ from the clock pin and at a 5 fF load for outputs:
      - Clock to output, SS / TT / FF (ps)
    * - ``cur_*``
      - 470
-     - 8.3 / -15.1 / -26.6
-     - 196.1 / 148.3 / 123.0
-     - 566.0 / 417.6 / 334.0
+     - -8.4 / -27.2 / -36.3
+     - 201.3 / 151.9 / 125.5
+     - 569.3 / 420.1 / 336.0
    * - ``desc_*``
      - 376
-     - 76.2 / 28.3 / 1.3
-     - 159.5 / 130.9 / 117.7
-     - 683.6 / 500.3 / 402.1
+     - 77.3 / 29.2 / 2.1
+     - 161.4 / 129.3 / 114.6
+     - 681.7 / 499.0 / 401.4
    * - ``fetch_*``
      - 518
-     - 67.3 / 18.6 / 9.0
-     - 174.1 / 139.1 / 122.7
-     - 634.5 / 473.4 / 379.9
+     - 45.6 / 30.4 / 22.9
+     - 177.2 / 138.7 / 122.6
+     - 620.3 / 461.8 / 369.5
    * - ``filt_*``
      - 376
-     - 122.3 / 86.5 / 69.4
-     - 154.9 / 129.6 / 117.1
-     - 613.3 / 458.8 / 371.0
+     - 116.8 / 81.9 / 64.9
+     - 158.6 / 130.0 / 117.4
+     - 601.0 / 448.8 / 362.4
    * - ``stat_*``
      - 423
-     - 141.8 / 103.2 / 87.2
-     - 141.9 / 115.6 / 104.2
-     - 613.1 / 458.7 / 371.2
+     - 135.4 / 97.7 / 82.1
+     - 141.2 / 114.8 / 103.4
+     - 603.3 / 450.4 / 364.0
    * - ``reg_*`` (``cfg_clk``)
      - 2,250
-     - -114.6 / -97.1 / -83.7
-     - 234.3 / 174.6 / 142.2
-     - 481.7 / 349.2 / 272.9
+     - -114.7 / -97.3 / -83.8
+     - 234.7 / 174.8 / 142.1
+     - 481.4 / 349.0 / 272.7
 
 The models are nominal: ``write_timing_model`` leaves out the 5% OCV derates
 and writes one table for each arc from the late path, so a model is a little
@@ -233,10 +236,11 @@ and the flow writes the chains, their lengths and inversion parity into
 ``build/flow/scan_chains.txt``. Chain 7 passes from ``clk`` flops to ``cfg_clk``
 flops once, through a lockup latch. The reset and cross-clock synchronizers are
 not on the chains. The tester drives ``clk`` and ``cfg_clk`` in phase, and the
-``cfg_clk`` root is delayed after the tree, by seven BUFx4 cells in run 7, to
+``cfg_clk`` root is delayed after the tree, by seven BUFx4 cells in run 9, to
 within 15 ps of the mean latency of ``clk`` at the clock-tree stage, so that
 paths between them meet hold. At the final layout the ``cfg_clk`` mean is
-322.1 ps against 292.4 ps for ``clk`` at SS, and shift hold is met by 7.3 ps.
+322.3 ps against 293.3 ps for ``clk`` at SS, and shift hold is met by 8.6 ps
+at FF.
 
 Estimates
 ---------

@@ -162,3 +162,20 @@ clocks are ideal.
      - 0
      - 0 router
      - 7,215.1 (flow, before fill)
+   * - 9
+     - clock tree to detailed route, from an empty build folder
+     - as run 8
+     - as run 8
+     - as run 8
+     - 0
+     - 0 router
+     - as run 8
+   * - 9
+     - routed ECO with electrical repair, final (``runs/run9_clean.rst``);
+       sign-off ``electrical`` passed, ``slack`` failed
+     - -0.133 (sign-off, 1 endpoint)
+     - -0.133
+     - +8.6 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,129.1 (sign-off count)

@@ -5,10 +5,10 @@ transcoding chip. It filters each 16 x 16 block of 8-bit samples against a
 bilinear quarter-sample prediction from the previous filtered picture, with a
 blend weight chosen from the block's energy and quantizer, and its output is
 bit-exact with the reference model in `model/`. It is hardened as one flat
-ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and 50,920 placed
+ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and 50,947 placed
 standard cells (46,175 at synthesis) at 16 lanes.
 
-![mctf floorplan of run 7, placed cells by unit](runs/floorplan_units_run7.png)
+![mctf floorplan of run 9, placed cells by unit](runs/floorplan_units_run9.png)
 
 Current rows and descriptors enter on the west edge. The window SRAMs in the
 north-west hold the reference picture, with the fetch port above them. Motion
@@ -23,54 +23,59 @@ the run records in `runs/`.
 
 ## Status
 
-Release 1.0 is **not signed off**. Run 8 (`runs/run8_clean.rst`), the second
-whole `make signoff` from an empty build folder (commit `7c82375`, 4 h 0 min to
-the views and own checks), closed the setup, port-skew and clock-slew misses of
-run 7: setup at SS is +10.6 ps in the flow and the `slack` check passes in both
-modes at every corner, the port skew of `clk` is 33.5 ps against 47.05 ps, and
-the worst clock-tree pin is 74.3 ps against 90 ps. Every own check passed.
+Release 1.0 is **not signed off**. Run 9 (`runs/run9_clean.rst`), a whole
+`make -k -j3 signoff` from an empty build folder at commit `26f1c17` (4 h 33
+min), ended `SIGNOFF FAIL mctf (not signed off): 26 passed; failed: slack`:
 
-Open:
+* `slack`: one endpoint misses setup at SS by 0.133 ps
+  (`u_blend_buffer.g_slot[2].weight_q[4]_reg/D`), in `signoff/pending`. The
+  routed ECO's electrical repair kept a 10% margin and buffered a net that met
+  the Liberty limit, on that path. Commit `7410cbb` repairs against the limits
+  alone; on the same routed database that leaves one buffer, on the net that
+  failed in run 8, and setup repair at +16.7 ps estimated. No whole run has
+  tested it yet.
 
-* `electrical`: 35 pins at SS (52 at FF) over the Liberty's 320 ps transition,
-  worst `_77462_/A2` at 340.4 ps, in `signoff/pending`; not yet analysed.
-* Run 8's own `signoff` step was killed by the out-of-memory killer, because two
-  more `signoff` runs on the same build were started beside it. The judgement of
-  its database comes from the run with the emptied pending list (commit
-  `6257f05`), which was stopped after 23 minutes with `clocks`, `drc`,
-  `power`, `ir`, `mutants`, `gatesim` and the rest not yet reported;
-  `signoff run --release` was stopped at the same point. Those checks are open
-  for run 8's database.
+Closed by run 9: run 8's `electrical` miss (35 pins over 320 ps on one net
+of 106 loads), now under the limit at every pin; every other check passed,
+including `clocks`, `drc`, `lvs`, `ir`, `power`, `mutants`, `gatesim` and
+`rtl`. Every own check passed, and `make own-check-faults` caught 15 of 15
+planted faults.
 
-Run 6's database ended `SIGNOFF PASS` but was built stage by stage; run 7 is in
-`runs/run7_clean.rst`.
+Open besides: `make check-view-models` fails its 10 ps tolerance. The Liberty
+models read 4 to 31 ps optimistic at the input ports at SS, and up to 196 ps
+on output hold (run 8's views, `runs/run8_clean.rst`). The integration notes
+say how to time the block at the top instead. `signoff run --release` was not
+run on run 9, since `slack` fails.
+
+Run 6's database ended `SIGNOFF PASS` but was built stage by stage; runs 7 and
+8 are in `runs/`.
 
 ## Targets and results
 
-Figures of run 7 (`runs/run7_clean.rst`); run 8 changed the setup, clock-slew and
-port-skew figures given under Status. Run 7 is the whole `make signoff` at commit
-`dfe6166`, unless another run is named.
+Figures of run 9 (`runs/run9_clean.rst`), the whole `make signoff` at commit
+`26f1c17`, from its `signoff` run and own checks, unless another run is named.
 
-| Target | Limit | Run 7 | Check |
+| Target | Limit | Run 9 | Check |
 |---|---|---|---|
 | Block time at 16 lanes (`bench_block_cycles`) | at most 17 cycles | 17.00 | testbench `workload` |
 | Latency, last current row to first filtered row | at most 15 cycles | 13 | testbench `workload` |
 | Lanes | 8 to 16 | 16 | `mctf_pkg` |
-| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 50,920 placed (taps and fill aside) | signoff |
+| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 50,947 placed (taps and fill aside) | signoff |
 | Starting utilization | 53% | 53.24% | floorplan check |
-| Outline | 1.5:1, wider than tall; die at most 18,100 um2 | die 164.430 x 109.620 um (1.5000:1, 18,024.8 um2), core 160.056 x 105.300 um | signoff `goals` |
-| Setup at SS, functional | no violation | **-6.2 ps** on 7 endpoints, TNS -21.6 ps (pending) | signoff `slack` |
-| Hold, functional | no violation | met: +7.3 ps at FF, +26.8 ps at SS | signoff `slack` |
-| Hold in shift mode | no violation | met: +7.3 ps at FF | signoff `slack` |
-| Detailed route | no violation | 0 (ECO route of the whole block, 79.9 min on 12 threads) | flow |
-| DRC, LVS, antennas | clean | DRC 0 (13,865 markers in rules that stock blocks break too), LVS by connectivity passes, no antenna rule in the kit | signoff |
-| Clock slew at clock pins | at most 60 ps at TT | **78.2 ps** at one pin (pending) | signoff `clocks` |
-| Clock-tree slew, every pin | at most 90 ps, every corner | **100.3 ps** at FF, 96.9 ps at SS, on two leaf nets | `make check-clock-slew` |
-| Port skew, clk | at most 47.05 ps | **48.7 ps** at SS (pending) | signoff `clocks` |
+| Outline | 1.5:1, wider than tall; die at most 18,100 um2 | die 164.430 x 109.620 um (1.5000:1, 18,024.8 um2), core 160.002 x 105.300 um | signoff `goals` |
+| Setup at SS, functional | no violation | **-0.133 ps** on 1 endpoint (pending); +113.6 ps at TT, +166.9 ps at FF | signoff `slack` |
+| Hold, functional | no violation | met: +8.6 ps at FF, +25.2 ps at SS | signoff `slack` |
+| Hold in shift mode | no violation | met: +8.6 ps at FF | signoff `slack` |
+| Detailed route | no violation | 0 (ECO route of the whole block, 95.2 min on 12 threads) | flow |
+| DRC, LVS, antennas | clean | DRC 0 (13,780 markers in rules that stock blocks break too), LVS by connectivity passes, no antenna rule in the kit | signoff |
+| Slew, capacitance | Liberty limits | met at every pin (run 8: 340.4 ps against 320 ps on one net) | signoff `electrical` |
+| Clock slew at clock pins | at most 60 ps at TT | met | signoff `clocks` |
+| Clock-tree slew, every pin | at most 90 ps, every corner | 78.1 ps worst (func SS) | `make check-clock-slew` |
+| Port skew, clk | at most 47.05 ps | 33.8 ps at SS | signoff `clocks` |
 | Static IR drop | 3% | 2.18% (15.3 mV) at the top's M8 crossings | signoff `ir` |
-| SLVT share | at most 32% of cells | 607 of 50,920 (1.19%) | `make check-vt` |
+| SLVT share | at most 32% of cells | 810 of 50,947 (1.59%) | `make check-vt` |
 | Flops behind clock gates | at least 90% | 94.40% (5,648 of 5,983) | `make check-gating` |
-| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 13.4% and 25.0% of 21.27 mW (TT, routed parasitics) | `make check-power` |
+| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 13.5% and 25.1% of 21.31 mW (TT, routed parasitics) | `make check-power` |
 | Multiplier and squarer operand toggles, idle | none | 0 | `make check-idle-toggles` |
 | Scan shift | all eight chains | 747 x 5 and 746 x 3 flops shift through | `make check-scan` |
 | Mutants | 26 of 30, 14 of 20 in control | 96.7%, 95.0% in control (survivors in `doc/verification.rst`) | signoff `mutants` |
@@ -78,7 +83,7 @@ port-skew figures given under Status. Run 7 is the whole `make signoff` at commi
 
 Setup repair may use SLVT cells (`repair_setup` in `flow/backend_load.tcl`);
 every other step is barred from them. The routed ECO (`make flow-eco`) repairs
-the functional and then the shift mode on the routed database, each with
+the functional mode (port-skew trim, slew and capacitance against the Liberty limits, setup, then hold) and then the shift mode (hold) on the routed database, each with
 parasitics from a separate extraction session, then routes the whole block again
 from the guides, since the router's keep-the-wires ECO mode stopped on DRT-1231
 at pins of untouched nets (run 5 and run 6 records). When both repair sessions
@@ -101,13 +106,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make flow-place` | Synthesis, floorplan, scan swap and placement into `build/flow` |
 | `make flow-global-route` | The clock tree and global route after placement |
 | `make flow-route` | Detailed route (pinned at 12 threads; 68 minutes in run 3) |
-| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, setup and hold repair in the functional mode and hold repair in the shift mode, and a detailed route of the whole block from the guides (69 minutes in run 6) unless neither session changed a net |
+| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, slew and capacitance repair against the Liberty limits, setup and hold repair in the functional mode, hold repair in the shift mode, and a detailed route of the whole block from the guides (69 minutes in run 6) unless neither session changed a net |
 | `make flow-reports` | Timing reports of the final database in both modes with extracted parasitics, and the congestion map of the global route, in `build/flow/reports` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF abstract with the reserved M7 tracks open, netlist, Liberty and SPEF for each corner, each corner in a session of its own, and stand-alone SDCs `mctf_MODE_CORNER.sdc` of both modes at each corner (`flow/view_sdc.tcl`: plain SDC, port budgets as numbers with the block's clock latency at that corner), each passing `make check-view-sdc`; `make -j8 views` runs the sessions side by side |
 | `make check-view-sdc` | Each view SDC is plain SDC, reads without a message in a fresh `sta` session with the views alone, and constrains every port as the project's SDC does at sign-off, down to each port's slack with the corner's SPEF (`flow/check_view_sdc.py`); `make check-view-sdc-faults` requires it to fail on the cases in `tests/cases/views` |
 | `make check-view-models` | The Liberty models against the block's own timing at each corner, with the view SDC, at the ports with the least setup and hold slack; table in `build/flow/reports/view_models.txt`, fails beyond `MODEL_TOLERANCE_PS` (10 ps) |
 | `make own-checks` | The project's own checks on the final database: scan shift, four-state reset, power ratios, idle operand toggles, SLVT share, clock gating, clock-tree slew at each mode and corner, IR source points, the two arithmetic proofs and the reset synchronizer proof |
 | `make own-check-faults` | Plants a fault for each own check in a copy of its input and requires the check to fail |
-| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; 3 h 47 min from an empty build folder in run 7 (`make -k -j3 signoff`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; 4 h 33 min from an empty build folder in run 9 (`make -k -j3 signoff`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout.
