@@ -202,11 +202,43 @@ views, written by ``scripts/liberty_ports.py``):
      - 481.4 / 349.0 / 272.7
 
 The models are nominal: ``write_timing_model`` leaves out the 5% OCV derates
-and writes one table for each arc from the late path, so a model is a little
-optimistic against the block's own timing. ``make check-view-models`` compares
-them at the ports with the least slack (on run 6's database the models read 2 to 36 ps optimistic on setup and input hold, and up to 132 ps on output hold, since the hold arcs of outputs take the late clock-to-output). For sign-off at the
-top, time the block by its netlist and SPEF with the view SDC, or add the
-derates to the model's arcs.
+and writes one table for each arc from the late path, so a model is optimistic
+against the block's own timing. ``make check-view-models`` compares the slack
+through the ports with the least setup and the least hold slack of each kind
+and clock, in OpenSTA sessions of their own for each corner, the block from its
+netlist and SPEF and the model in a wrapper, both with the corner's view SDC.
+On run 9's views it fails its 10 ps tolerance: every one of the 192 figures
+reads larger slack in the model (``build/flow/reports/view_models.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Model minus block (ps)
+     - SS
+     - TT
+     - FF
+   * - Input to register, setup
+     - +12.4 to +27.8
+     - +10.6 to +22.4
+     - +9.7 to +19.6
+   * - Input to register, hold
+     - +20.8 to +30.7
+     - +14.1 to +20.8
+     - +10.4 to +16.0
+   * - Register to output, setup
+     - +4.3 to +10.7
+     - +3.1 to +6.2
+     - +2.2 to +3.8
+   * - Register to output, hold
+     - +10.5 to +194.2 (``desc_ready``)
+     - +7.9 to +51.3
+     - +5.6 to +36.7
+
+The hold arcs of outputs take the late clock-to-output, which is why output hold
+is furthest off. Until the models carry the derates and early arcs, time the
+block at the top by its netlist and SPEF with the view SDC; a top that uses the
+Liberty models must keep at least these figures of margin at the ports.
 
 Resets
 ------

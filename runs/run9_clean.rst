@@ -228,4 +228,7 @@ Noticed and left alone
   run 8, on the same 154 endpoints under the 10 ps hold margin. The difference
   follows the ``repair_design`` call before it; why it changes hold repair's
   choices was not found. Hold at FF ended +8.6 ps.
-* ``make check-view-models`` ran on this build after the run (README).
+* ``make check-view-models`` ran on this build after the run and failed its
+  10 ps tolerance: all 192 figures read larger slack in the Liberty models, by
+  up to 30.7 ps at the inputs and 194.2 ps on output hold at SS
+  (``doc/integration.rst``).

@@ -41,10 +41,11 @@ including `clocks`, `drc`, `lvs`, `ir`, `power`, `mutants`, `gatesim` and
 `rtl`. Every own check passed, and `make own-check-faults` caught 15 of 15
 planted faults.
 
-Open besides: `make check-view-models` fails its 10 ps tolerance. The Liberty
-models read 4 to 31 ps optimistic at the input ports at SS, and up to 196 ps
-on output hold (run 8's views, `runs/run8_clean.rst`). The integration notes
-say how to time the block at the top instead. `signoff run --release` was not
+Open besides: `make check-view-models` fails its 10 ps tolerance on run 9's
+views. Every compared figure of the Liberty models is optimistic: by 12 to 31 ps
+at the input ports at SS, and by up to 194 ps on output hold (`desc_ready`).
+The integration notes give the table and say how to time the block at the top
+instead. `signoff run --release` was not
 run on run 9, since `slack` fails.
 
 Run 6's database ended `SIGNOFF PASS` but was built stage by stage; runs 7 and
