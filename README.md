@@ -45,8 +45,7 @@ Open besides: `make check-view-models` fails its 10 ps tolerance on run 9's
 views. Every compared figure of the Liberty models is optimistic: by 12 to 31 ps
 at the input ports at SS, and by up to 194 ps on output hold (`desc_ready`).
 The integration notes give the table and say how to time the block at the top
-instead. `signoff run --release` was not
-run on run 9, since `slack` fails.
+instead. `signoff run --release` was not run on run 9, since `slack` fails.
 
 Run 6's database ended `SIGNOFF PASS` but was built stage by stage; runs 7 and
 8 are in `runs/`.
