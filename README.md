@@ -62,7 +62,7 @@ Figures of run 9 (`runs/run9_clean.rst`), the whole `make signoff` at commit
 | Lanes | 8 to 16 | 16 | `mctf_pkg` |
 | Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 50,947 placed (taps and fill aside) | signoff |
 | Starting utilization | 53% | 53.24% | floorplan check |
-| Outline | 1.5:1, wider than tall; die at most 18,100 um2 | die 164.430 x 109.620 um (1.5000:1, 18,024.8 um2), core 160.002 x 105.300 um | signoff `goals` |
+| Outline | 1.5:1, wider than tall; die at most 18,100 um2 | die 164.430 x 109.620 um (1.5000:1, 18,024.8 um2), core 160.056 x 105.300 um (floorplan report) | signoff `goals` |
 | Setup at SS, functional | no violation | **-0.133 ps** on 1 endpoint (pending); +113.6 ps at TT, +166.9 ps at FF | signoff `slack` |
 | Hold, functional | no violation | met: +8.6 ps at FF, +25.2 ps at SS | signoff `slack` |
 | Hold in shift mode | no violation | met: +8.6 ps at FF | signoff `slack` |
