@@ -137,7 +137,7 @@ flow-reports: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/5_1_congestion.png
 # Hand-off views, each corner's Liberty in a session of its own. The SDC of each mode is written for each corner,
 # since its port budgets carry the block's clock latency at that corner, and each must pass check-view-sdc.
 view-files: $(VIEW_DIR)/mctf.gds $(VIEW_DIR)/mctf.lef $(VIEW_DIR)/mctf.v \
-    $(foreach view,$(CORNER_VIEWS),$(VIEW_DIR)/mctf_$(view).lib)
+    $(foreach view,$(CORNER_VIEWS),$(VIEW_DIR)/mctf_$(view).lib $(VIEW_DIR)/mctf_$(view)_min.lib)
 
 views: view-files $(VIEW_SDCS) $(VIEW_SDC_CHECKS) $(VIEW_DIR)/port_timing.txt
 	@# Copies of the project's SDCs that earlier views held: they need the sign-off helper, so they go
@@ -162,8 +162,29 @@ $(VIEW_DIR)/mctf.lef: $(FLOW_OUT)/6_final.odb flow/views.tcl flow/open_tracks.py
 	$(PYTHON) flow/open_tracks.py $@
 	$(PYTHON) flow/check_abstract.py $@
 
-$(VIEW_DIR)/mctf_%.lib $(VIEW_DIR)/mctf_%.spef: $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_views.sdc flow/views.tcl
-	$(call run,views_$*,env VIEW=$* $(OPENROAD) flow/views.tcl)
+# Each corner's session writes the SPEF and write_timing_model's nominal model; the block's figures at each port
+# with the view SDC, with and without the derates (flow/model_ports.tcl), move that model to the block's own
+# figures and give each output an early arc (flow/timing_model.py).
+$(FLOW_OUT)/views/mctf_%.nominal.lib $(VIEW_DIR)/mctf_%.spef: $(FLOW_OUT)/6_final.odb $(VIEW_DIR)/mctf_views.sdc flow/views.tcl
+	$(call run,views_$*,env VIEW=$* VIEW_NOMINAL=$(FLOW_OUT)/views/mctf_$*.nominal.lib $(OPENROAD) flow/views.tcl)
+
+$(FLOW_OUT)/views/mctf_%.ports: $(VIEW_DIR)/mctf.v $(VIEW_DIR)/mctf_%.spef $(VIEW_DIR)/mctf_func_%.sdc flow/model_ports.tcl \
+    flow/model_sdc.tcl $(FLOW_SETTINGS) flow/backend_settings.tcl
+	$(call run,model_ports_$*,env MODEL_CORNER=$* MODEL_PORTS=$@ $(STA) flow/model_ports.tcl)
+
+# Two models of each corner: mctf_CORNER.lib with the latest clock-to-output paths and mctf_CORNER_min.lib with the
+# earliest, for a top-level session's minimum analysis
+define model_rules
+$(VIEW_DIR)/mctf_$(1).lib $(VIEW_DIR)/mctf_$(1)_min.lib &: $(FLOW_OUT)/views/mctf_$(1).nominal.lib \
+    $(FLOW_OUT)/views/mctf_$(1).ports $(VIEW_DIR)/mctf_func_$(1).sdc flow/timing_model.py
+	$$(PYTHON) flow/timing_model.py $(FLOW_OUT)/views/mctf_$(1).nominal.lib $(FLOW_OUT)/views/mctf_$(1).ports \
+	    $(VIEW_DIR)/mctf_func_$(1).sdc $(VIEW_DIR)/mctf_$(1).lib.new $(VIEW_DIR)/mctf_$(1)_min.lib.new \
+	    > $(FLOW_OUT)/logs/timing_model_$(1).log
+	@cat $(FLOW_OUT)/logs/timing_model_$(1).log
+	mv $(VIEW_DIR)/mctf_$(1)_min.lib.new $(VIEW_DIR)/mctf_$(1)_min.lib
+	mv $(VIEW_DIR)/mctf_$(1).lib.new $(VIEW_DIR)/mctf_$(1).lib
+endef
+$(foreach view,$(CORNER_VIEWS),$(eval $(call model_rules,$(view))))
 
 # The worst port timing of the Liberty models by port group, for the integration notes
 $(VIEW_DIR)/port_timing.txt: $(foreach view,$(CORNER_VIEWS),$(VIEW_DIR)/mctf_$(view).lib) scripts/liberty_ports.py
@@ -214,13 +235,14 @@ $(VIEW_CHECK_DIR)/mctf_top.v: $(VIEW_DIR)/mctf.v flow/check_view_models.py
 
 define view_model_rules
 $(VIEW_CHECK_DIR)/models_$(1)_block.ports: $(VIEW_DIR)/mctf.v $(VIEW_DIR)/mctf_$(1).spef $(VIEW_DIR)/mctf_func_$(1).sdc \
-    flow/check_view_models.tcl $(FLOW_SETTINGS) flow/backend_settings.tcl
+    flow/check_view_models.tcl flow/model_sdc.tcl $(FLOW_SETTINGS) flow/backend_settings.tcl
 	@mkdir -p $$(@D)
 	$$(call run,check_view_models_$(1)_block,env MODEL_ROLE=block MODEL_CORNER=$(1) MODEL_PICK=$$(MODEL_PICK) \
 	    MODEL_OUT=$(VIEW_CHECK_DIR)/models_$(1) $$(STA) flow/check_view_models.tcl)
 
 $(VIEW_CHECK_DIR)/models_$(1)_model.ports: $(VIEW_CHECK_DIR)/models_$(1)_block.ports $(VIEW_DIR)/mctf_$(1).lib \
-    $(VIEW_CHECK_DIR)/mctf_top.v $(VIEW_DIR)/mctf_func_$(1).sdc flow/check_view_models.tcl
+    $(VIEW_DIR)/mctf_$(1)_min.lib $(VIEW_CHECK_DIR)/mctf_top.v $(VIEW_DIR)/mctf_func_$(1).sdc flow/check_view_models.tcl \
+    flow/model_sdc.tcl
 	$$(call run,check_view_models_$(1)_model,env MODEL_ROLE=model MODEL_CORNER=$(1) \
 	    MODEL_WRAPPER=$(VIEW_CHECK_DIR)/mctf_top.v MODEL_OUT=$(VIEW_CHECK_DIR)/models_$(1) $$(STA) flow/check_view_models.tcl)
 endef

@@ -7,8 +7,10 @@
 the view SDC applies to the Liberty model as it stands.
 
 'compare' reads, for each corner, what flow/check_view_models.tcl found at the ports that the block session
-picked: the block (netlist, kit Liberty and the corner's SPEF) and the model (mctf_CORNER.lib in the wrapper),
-both with the corner's view SDC mctf_func_CORNER.sdc, each corner in sessions of its own. It compares the worst
+picked: the block (netlist, kit Liberty and the corner's SPEF) and the model (mctf_CORNER.lib for the maximum
+and mctf_CORNER_min.lib for the minimum analysis in the wrapper, with the cell's derates at 1.0), both with the
+corner's view SDC mctf_func_CORNER.sdc less the driving cell on the clock ports, each corner in sessions of its
+own. It compares the worst
 setup and hold slack through each port, rise and fall, writes the table to REPORT and fails when a model
 figure is further than the tolerance from the block's. The slack is the figure because both sides share the
 SDC: the port's budget and the clock edge at mctf's clock pin are the same, so a difference in slack is a
@@ -110,9 +112,11 @@ def compare(folder, views, tolerance, out):
     text = [
         f"check_view_models {verdict}: Liberty models mctf_CORNER.lib against the block's own timing, functional mode",
         "",
-        "Each corner in OpenSTA sessions of its own, both sides with the corner's view SDC mctf_func_CORNER.sdc:",
+        "Each corner in OpenSTA sessions of its own, both sides with the corner's view SDC mctf_func_CORNER.sdc,",
+        "with no driving cell on the clock ports (flow/model_sdc.tcl):",
         "  block: mctf.v, the kit's and the SRAM macros' Liberty of the corner, mctf_CORNER.spef;",
-        "  model: mctf_CORNER.lib as one instance in a wrapper with mctf's port names, the same kit Liberty.",
+        "  model: mctf_CORNER.lib (read -max) and mctf_CORNER_min.lib (read -min) as one instance in a wrapper",
+        "  with mctf's port names, with the cell's derates at 1.0, the same kit Liberty.",
         "Ports: per kind and clock, those with the least setup slack and those with the least hold slack in the block.",
         "Figures: worst slack through the port (ps), rise and fall of the data at the port; the far end is the",
         "block path's register (input) or launching register clock pin (output).",

@@ -1,13 +1,16 @@
 # One side of the comparison of a corner's Liberty model with the block's own timing (flow/check_view_models.py),
-# in an OpenSTA (sta) session of its own for the corner (MODEL_CORNER), with the corner's functional view SDC:
+# in an OpenSTA (sta) session of its own for the corner (MODEL_CORNER), with the corner's functional view SDC as
+# flow/model_sdc.tcl reads it (no driving cell on the clock ports, whose sharp edge the models assume):
 #   MODEL_ROLE=block: the netlist view mctf.v with the kit's and the SRAM macros' Liberty and the corner's SPEF;
 #     picks the ports to compare (MODEL_PICK per kind and clock: those with the least setup slack and those with
 #     the least hold slack) and looks for paths from an input to an output.
-#   MODEL_ROLE=model: the Liberty view mctf_CORNER.lib, one instance in a wrapper whose ports have mctf's names
-#     (MODEL_WRAPPER), so that the same SDC applies as it stands; the ports of MODEL_OUT_block.ports.
+#   MODEL_ROLE=model: the Liberty views mctf_CORNER.lib (read -max) and mctf_CORNER_min.lib (read -min), one
+#     instance in a wrapper whose ports have mctf's names (MODEL_WRAPPER), so that the same SDC applies as it
+#     stands, with the cell's derates at 1.0 since its arcs hold the block's; the ports of MODEL_OUT_block.ports.
 # Writes MODEL_OUT_ROLE.ports: port, kind, clock, worst setup and hold slack (rise, fall) and the worst path's far
 # end; fields separated by tabs.
 source [file dirname [info script]]/backend_settings.tcl
+source [file dirname [info script]]/model_sdc.tcl
 set role $::env(MODEL_ROLE)
 set corner $::env(MODEL_CORNER)
 set view_dir $::env(VIEW_DIR)
@@ -19,13 +22,21 @@ foreach lib [corner_libs $corner_code($corner)] { read_liberty $lib }
 if {$role eq "block"} {
     read_verilog $view_dir/mctf.v
     link_design mctf
-    read_sdc $sdc
+    read_model_sdc $sdc $out.$role.sdc
     read_spef $view_dir/mctf_$corner.spef
 } else {
-    read_liberty $view_dir/mctf_$corner.lib
+    # The late model for the maximum analysis and the early one for the minimum, as the integration notes ask
+    read_liberty -max $view_dir/mctf_$corner.lib
+    read_liberty -min $view_dir/mctf_${corner}_min.lib
     read_verilog $::env(MODEL_WRAPPER)
     link_design mctf_top
-    read_sdc $sdc
+    read_model_sdc $sdc $out.$role.sdc
+    # The model's arcs hold the block's derates already (flow/timing_model.py), so the SDC's derates stay off the
+    # macro, as the integration notes ask of a top-level session
+    set model_cells [get_lib_cells [list mctf_$corner/mctf mctf_${corner}_min/mctf]]
+    if {[llength $model_cells] != 2} { error "the late and early models' cells: [llength $model_cells] found" }
+    set_timing_derate -early 1.0 -cell_delay $model_cells
+    set_timing_derate -late 1.0 -cell_delay $model_cells
 }
 
 proc slacks {port} {

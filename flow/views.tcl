@@ -34,4 +34,10 @@ read_spef $view_dir/mctf_$view.spef
 
 # The model's arcs start at the clock port, so the source latency stays out of it
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mctf_$view -cell_name mctf $view_dir/mctf_$view.lib
+# write_timing_model leaves out the SDC's set_timing_derate (the same file with and without the derates lines
+# was read at SS, and the two libraries were equal) and gives each output one arc, from the late path, that
+# serves hold too. Its model is written here as the nominal one; flow/model_ports.tcl measures the block at each
+# port with the view SDC, with and without the derates, and flow/timing_model.py moves the nominal figures to the
+# block's own and adds an early arc to each output.
+file mkdir [file dirname $::env(VIEW_NOMINAL)]
+write_timing_model -library_name mctf_$view -cell_name mctf $::env(VIEW_NOMINAL)

@@ -2,10 +2,11 @@
 
     liberty_ports.py build/views [--load 5]
 
-Reads mctf_slow.lib, mctf_typical.lib and mctf_fast.lib as make views writes them. For each group of ports (the
-name up to its first '_', with reg_* against cfg_clk) it prints the largest setup and hold constraint of the
-inputs and the largest clock-to-output delay of the outputs at the given load in fF, interpolated linearly in the
-model's load table, all from the clock pin of the macro. It fails on a file that is missing, a timing group that
+Reads mctf_CORNER.lib and mctf_CORNER_min.lib of the slow, typical and fast corners as make views writes them.
+For each group of ports (the name up to its first '_', with reg_* against cfg_clk) it prints the largest setup
+and hold constraint of the inputs, the largest clock-to-output delay of the outputs from the late model and the
+smallest from the early (_min) model, at the given load in fF, interpolated linearly in the model's load table,
+all from the clock pin of the macro. It fails on a file that is missing, a timing group that
 it can't read, or a group of ports with nothing to report.
 """
 
@@ -78,19 +79,27 @@ def main():
 
     table = {}
     for corner, code in CORNERS:
-        path = os.path.join(args.views, f"mctf_{corner}.lib")
-        if not os.path.exists(path):
-            sys.exit(f"liberty_ports: no {path}")
-        for pin, kinds in read(path, args.load).items():
-            group = pin.split("_")[0]
-            if group not in GROUPS:
-                continue
-            for kind, values in kinds.items():
-                entry = table.setdefault(group, {}).setdefault(kind, {})
-                entry[code] = max(entry.get(code, -1e9), max(values))
+        for suffix in ("", "_min"):
+            path = os.path.join(args.views, f"mctf_{corner}{suffix}.lib")
+            if not os.path.exists(path):
+                sys.exit(f"liberty_ports: no {path}")
+            for pin, kinds in read(path, args.load).items():
+                group = pin.split("_")[0]
+                if group not in GROUPS:
+                    continue
+                for kind, values in kinds.items():
+                    if suffix:
+                        if kind != "output":
+                            continue
+                        entry = table.setdefault(group, {}).setdefault("earliest", {})
+                        entry[code] = min(entry.get(code, 1e9), min(values))
+                    else:
+                        entry = table.setdefault(group, {}).setdefault(kind, {})
+                        entry[code] = max(entry.get(code, -1e9), max(values))
 
     print(f"worst figure of each port group from the clock pin, ps (outputs at {args.load:g} fF)")
-    print(f"{'ports':8} {'setup SS/TT/FF':26} {'hold SS/TT/FF':26} {'clock to output SS/TT/FF':26}")
+    print(f"{'ports':8} {'setup SS/TT/FF':24} {'hold SS/TT/FF':24} {'clock to output SS/TT/FF':26} "
+          f"{'earliest SS/TT/FF':24}")
     failed = False
     for group in GROUPS:
         kinds = table.get(group, {})
@@ -99,12 +108,12 @@ def main():
             failed = True
             continue
         cells = []
-        for kind in ("setup", "hold", "output"):
+        for kind in ("setup", "hold", "output", "earliest"):
             if kind in kinds and all(code in kinds[kind] for _, code in CORNERS):
                 cells.append(" / ".join(f"{kinds[kind][code]:.1f}" for _, code in CORNERS))
             else:
                 cells.append("-")
-        print(f"{group + '_*':8} {cells[0]:26} {cells[1]:26} {cells[2]:26}")
+        print(f"{group + '_*':8} {cells[0]:24} {cells[1]:24} {cells[2]:26} {cells[3]:24}")
     if failed:
         sys.exit(1)
 
