@@ -95,10 +95,22 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_route
 	$(call run,5_4_eco_route,env ECO_INPUT=5_3_eco_shift.odb ECO_OUTPUT=5_eco.odb $(OPENROAD_ROUTE) flow/eco_route.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_4_eco_route.log
 
-flow-eco: $(FLOW_OUT)/5_eco.odb
+# Setup by Vt swaps alone on the routed ECO's database, with its own extracted parasitics: no wire changes (see
+# flow/eco_vt.tcl). The routed ECO's setup repair times its new nets by wire-load model.
+$(FLOW_OUT)/objects/5_eco.spef: $(FLOW_OUT)/5_eco.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	$(call run,5_4_eco_extract,env EXTRACT_INPUT=5_eco.odb EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl)
 
-# Fill, final database, DEF and netlist, from the routed ECO's output
-FINAL_INPUT ?= 5_eco
+$(eval $(call stamp,eco_vt,$(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/objects/5_eco.spef flow/eco_vt.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
+$(FLOW_OUT)/5_5_eco_vt.odb: $(FLOW_OUT)/stamps/eco_vt
+	$(call run,5_5_eco_vt,env ECO_INPUT=5_eco.odb ECO_SPEF=$(FLOW_OUT)/objects/5_eco.spef ECO_OUTPUT=5_5_eco_vt.odb \
+	    $(OPENROAD) flow/eco_vt.tcl)
+	@grep -E '^ECO' $(FLOW_OUT)/logs/5_5_eco_vt.log
+
+flow-eco: $(FLOW_OUT)/5_5_eco_vt.odb
+
+# Fill, final database, DEF and netlist, from the Vt ECO's output
+FINAL_INPUT ?= 5_5_eco_vt
 $(eval $(call stamp,final,$(FLOW_OUT)/$(FINAL_INPUT).odb flow/finish.tcl $(BACKEND_SETTINGS)))
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
 	$(call run,6_final,env FINISH_INPUT=$(FINAL_INPUT).odb $(OPENROAD) flow/finish.tcl)
@@ -270,5 +282,5 @@ flow-signoff: view-files flow-reports flow-unit-image
 flow-backend-clean:
 	rm -rf $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/objects $(VIEW_DIR) $(VIEW_CHECK_DIR) \
 	    $(FLOW_OUT)/stamps/cts $(FLOW_OUT)/stamps/shift_hold $(FLOW_OUT)/stamps/global_route $(FLOW_OUT)/stamps/route $(FLOW_OUT)/stamps/eco_func $(FLOW_OUT)/stamps/eco_shift \
-	    $(FLOW_OUT)/stamps/eco_route \
+	    $(FLOW_OUT)/stamps/eco_route $(FLOW_OUT)/stamps/eco_vt \
 	    $(FLOW_OUT)/stamps/final

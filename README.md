@@ -87,8 +87,12 @@ the functional mode (port-skew trim, slew and capacitance against the Liberty li
 parasitics from a separate extraction session, then routes the whole block again
 from the guides, since the router's keep-the-wires ECO mode stopped on DRT-1231
 at pins of untouched nets (run 5 and run 6 records). When both repair sessions
-change nothing, the routed database passes on unchanged. The final database is
-that ECO, filled.
+change nothing, the routed database passes on unchanged. Setup repair in that
+ECO times the nets of the buffers that it adds by wire-load model, so a last
+stage (`flow/eco_vt.tcl`) mends setup on the routed result with its own
+extracted parasitics by Vt swaps alone: an SLVT cell of the kit has its LVT
+twin's outline and pins, so no wire changes. The final database is that stage's
+output, filled.
 
 ## Tools
 
@@ -106,7 +110,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make flow-place` | Synthesis, floorplan, scan swap and placement into `build/flow` |
 | `make flow-global-route` | The clock tree and global route after placement |
 | `make flow-route` | Detailed route (pinned at 12 threads; 68 minutes in run 3) |
-| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, slew and capacitance repair against the Liberty limits, setup and hold repair in the functional mode, hold repair in the shift mode, and a detailed route of the whole block from the guides (69 minutes in run 6) unless neither session changed a net |
+| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, slew and capacitance repair against the Liberty limits, setup and hold repair in the functional mode, hold repair in the shift mode, and a detailed route of the whole block from the guides (95 minutes in run 10) unless neither session changed a net; then setup by Vt swaps alone with the routed ECO's extracted parasitics, with no wire change |
 | `make flow-reports` | Timing reports of the final database in both modes with extracted parasitics, and the congestion map of the global route, in `build/flow/reports` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF abstract with the reserved M7 tracks open, netlist, SPEF and two Liberty models for each corner (`mctf_CORNER.lib` with the latest clock-to-output paths, `mctf_CORNER_min.lib` with the earliest, both with the block's OCV derates: `flow/model_ports.tcl` and `flow/timing_model.py` move `write_timing_model`'s nominal figures to the block's), each corner in a session of its own, and stand-alone SDCs `mctf_MODE_CORNER.sdc` of both modes at each corner (`flow/view_sdc.tcl`: plain SDC, port budgets as numbers with the block's clock latency at that corner), each passing `make check-view-sdc`; `make -j8 views` runs the sessions side by side |
 | `make check-view-sdc` | Each view SDC is plain SDC, reads without a message in a fresh `sta` session with the views alone, and constrains every port as the project's SDC does at sign-off, down to each port's slack with the corner's SPEF (`flow/check_view_sdc.py`); `make check-view-sdc-faults` requires it to fail on the cases in `tests/cases/views` |
