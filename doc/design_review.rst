@@ -249,8 +249,28 @@ these fixes.
        then timed by wire-load model: setup missed by 0.133 ps at SS.
      - medium
      - The routed ECO repairs against the Liberty limits alone.
-     - open: commit ``7410cbb``, not yet through a whole run
-       (``signoff/pending``)
+     - run 10: one buffer, on ``net7478``; ``electrical`` passed (worst pin
+       309 ps against 320 ps)
+   * - 26
+     - Without the margin, that one buffer on ``net7478`` left the far loads
+       slow after the route; setup repair had timed the new net by wire-load
+       model at +16.7 ps, and run 10's route left -17.6 ps at SS
+       (``u_mc.align_samples_q[101]_reg/D``).
+     - medium
+     - A last stage on the routed ECO's database swaps cells on the worst
+       paths to SLVT with that database's extracted parasitics; an SLVT cell
+       has its LVT twin's outline and pins, so no wire changes
+       (``flow/eco_vt.tcl``).
+     - run 10: 5 swaps, setup +8.147 ps at SS, ``slack`` passed
+   * - 27
+     - The Liberty models left out the OCV derates and timed output hold by
+       the latest path: optimistic by up to 30.7 ps at the inputs and
+       194.2 ps on output hold at SS in run 9's views.
+     - medium
+     - Each model is moved to the block's derated figures, with a second
+       model of the earliest paths for hold (``flow/timing_model.py``).
+     - run 10: ``make check-view-models`` within 3.7 ps over 192
+       figures
 
 Run 7 passed the sign-off checks that cover rows 15, 17 and 18 (``sdc``,
 ``constrained``, ``exceptions``, ``goals`` and ``rtl``). It did not close row

@@ -3,10 +3,9 @@ Ivanhoe-MCTF integration notes
 
 ``mctf`` is a flat hard macro. ``make views`` writes its hand-off set into
 ``build/views`` from the final database, and this page gives the top level what
-it needs to place, power, clock and time it. Figures are from run 9, the whole
-``make signoff`` from an empty build folder at commit ``26f1c17``
-(``runs/run9_clean.rst``), which is not signed off: one endpoint misses setup
-at SS by 0.133 ps.
+it needs to place, power, clock and time it. Figures are from run 10
+(``runs/run10_clean.rst``), whose ``signoff`` run at commit ``8dd753c`` ended
+``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +20,10 @@ at SS by 0.133 ps.
    * - ``mctf.v``
      - Routed netlist
    * - ``mctf_slow.lib``, ``mctf_typical.lib``, ``mctf_fast.lib``
-     - Timing models at SS, TT and FF, each from a session of its own
+     - Timing models at SS, TT and FF, each from a session of its own, with the
+       latest clock-to-output paths
+   * - ``mctf_slow_min.lib`` and the other two corners
+     - The same models with the earliest clock-to-output paths, for hold
    * - ``mctf_slow.spef`` and the other two corners
      - Parasitics of the routed block
    * - ``mctf_func_CORNER.sdc``, ``mctf_shift_CORNER.sdc``
@@ -84,13 +86,13 @@ tracks, VDD and VSS alternating. The top connects them from its M8 straps with
 vias at every crossing. The block's static IR drop is computed with the supply
 fed only at those crossings, for horizontal M8 straps with a VDD and VSS pair
 every 10.8 um, VDD at 2.7 + 10.8k um and VSS at 8.1 + 10.8k um from the die's
-lower edge, so the top must provide that pitch or a finer one. In run 9 the drop
-is 2.18% (15.3 mV) on the worse rail, against the block's share of 3% per rail.
+lower edge, so the top must provide that pitch or a finer one. In run 10 the drop
+is 2.18% (15.3 mV) on the worse rail (VDD; VSS 1.19%), against the block's share of 3% per rail.
 Any drop in the top's own grid comes on top of it.
 
 At TT with routed parasitics the standard cells draw 21.31 mW in the workload
-run, 5.36 mW (25.1%) one block in eight and 2.88 mW (13.5%) idle, and the SRAMs
-about 52.8 mW in each (``power/mctf_power.txt`` of run 9's views).
+run, 5.35 mW (25.1%) one block in eight and 2.88 mW (13.5%) idle, and the SRAMs
+about 52.8 mW in each (``power/mctf_power.txt`` of run 10's views).
 
 Clocks
 ------
@@ -113,24 +115,24 @@ parasitics and 5% OCV:
      - Spread (ps)
    * - ``clk``
      - SS
-     - 293.3
-     - 259.4 to 333.4
-     - 74.0
+     - 293.1
+     - 259.2 to 333.6
+     - 74.4
    * - ``clk``
      - TT
-     - 220.6
+     - 220.5
      -
      -
    * - ``clk``
      - FF
      - 179.4
-     - 157.5 to 210.3
-     - 52.8
+     - 157.3 to 210.5
+     - 53.2
    * - ``cfg_clk``
      - SS
      - 322.3
-     - 313.0 to 325.1
-     - 12.1
+     - 313.3 to 325.0
+     - 11.8
    * - ``cfg_clk``
      - TT
      - 238.1
@@ -138,14 +140,15 @@ parasitics and 5% OCV:
      -
    * - ``cfg_clk``
      - FF
-     - 188.9
-     - 185.1 to 190.8
-     - 5.7
+     - 189.0
+     - 185.4 to 190.7
+     - 5.3
 
 The top's tree must deliver ``clk`` and ``cfg_clk`` to the macro's pins at the
 latency of the neighbouring logic, so that the port budgets below hold. Both
-SDCs limit the transition at every pin of the block's trees to 90 ps; in run 9
-the worst pin reads 78.1 ps (func SS, ``make check-clock-slew``). The SS and FF
+SDCs limit the transition at every pin of the block's trees to 90 ps; in run 10
+the worst pin reads 80.0 ps at SS, 77.0 ps at TT and 79.2 ps at FF
+(``make check-clock-slew``). The SS and FF
 figures above are the flow's report of the final database; TT is the mean that
 ``signoff`` measured.
 
@@ -157,58 +160,91 @@ block's registers: an input may arrive the budget after that arrival, and an
 output is valid the budget before the next one. The view SDCs give the same
 budgets as numbers from the clock pin, with the latency of their corner, and
 read into a plain ``sta`` session with the views alone (``make check-view-sdc``).
-The Liberty models of run 9 give these worst figures for each group of ports,
-from the clock pin and at a 5 fF load for outputs (``port_timing.txt`` in the
-views, written by ``scripts/liberty_ports.py``):
+
+Each corner has two Liberty models of the one cell ``mctf``:
+``mctf_CORNER.lib`` times each output by its latest path and ``mctf_CORNER_min.lib``
+by its earliest; their input setup and hold constraints are the same. A top
+level reads the first for the maximum analysis and the second for the minimum
+one (in OpenSTA, ``read_liberty -max mctf_slow.lib`` and ``read_liberty -min
+mctf_slow_min.lib``); with the first alone, hold at the outputs is optimistic, by
+up to 268 ps (``desc_ready`` at SS in run 10: latest 715.0 ps, earliest 446.5 ps
+from the clock pin). The arcs hold the block's 5% OCV derates
+already, so the top sets the macro cell's derates to 1.0
+(``set_timing_derate -early 1.0 -cell_delay`` and ``-late 1.0`` on the cell),
+and they start from a sharp clock edge at the macro's clock pin.
+
+``write_timing_model`` gives these models' nominal figures: it leaves out
+``set_timing_derate`` and writes one arc from the late path for each output.
+``flow/model_ports.tcl`` times the block at every port with the view SDC, with
+and without the derates, and ``flow/timing_model.py`` moves each constraint and
+each clock-to-output table by the difference, which the log
+``build/flow/logs/timing_model_CORNER.log`` lists. The tables move as a whole,
+so the figures are the block's at the SDC's 5 fF output load and follow the
+nominal model's slope at other loads. The clock pins' insertion-delay arcs stay
+nominal.
+
+The models give these worst figures for each group of ports, from the clock
+pin and at a 5 fF load for outputs (``port_timing.txt`` in the views, written
+by ``scripts/liberty_ports.py``), from run 10's views:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 24 24 24
+   :widths: 14 9 19 19 20 19
 
    * - Ports
      - Budget (ps)
      - Setup, SS / TT / FF (ps)
      - Hold, SS / TT / FF (ps)
-     - Clock to output, SS / TT / FF (ps)
+     - Clock to output, latest, SS / TT / FF (ps)
+     - Clock to output, earliest, SS / TT / FF (ps)
    * - ``cur_*``
      - 470
-     - -8.4 / -27.2 / -36.3
-     - 201.3 / 151.9 / 125.5
-     - 569.3 / 420.1 / 336.0
+     - 20.4 / -6.4 / -19.8
+     - 217.5 / 163.6 / 134.7
+     - 596.9 / 440.3 / 352.2
+     - 486.8 / 354.7 / 279.2
    * - ``desc_*``
      - 376
-     - 77.3 / 29.2 / 2.1
-     - 161.4 / 129.3 / 114.6
-     - 681.7 / 499.0 / 401.4
+     - 109.0 / 51.9 / 19.7
+     - 183.4 / 146.2 / 128.1
+     - 715.0 / 523.5 / 421.3
+     - 443.5 / 328.3 / 261.7
    * - ``fetch_*``
      - 518
-     - 45.6 / 30.4 / 22.9
-     - 177.2 / 138.7 / 122.6
-     - 620.3 / 461.8 / 369.5
+     - 73.2 / 51.5 / 40.5
+     - 199.8 / 154.9 / 134.4
+     - 662.3 / 492.9 / 394.1
+     - 504.0 / 380.1 / 309.2
    * - ``filt_*``
      - 376
-     - 116.8 / 81.9 / 64.9
-     - 158.6 / 130.0 / 117.4
-     - 601.0 / 448.8 / 362.4
+     - 150.3 / 108.3 / 87.6
+     - 179.9 / 145.7 / 130.1
+     - 635.5 / 475.6 / 384.9
+     - 322.2 / 239.3 / 191.8
    * - ``stat_*``
      - 423
-     - 135.4 / 97.7 / 82.1
-     - 141.2 / 114.8 / 103.4
-     - 603.3 / 450.4 / 364.0
+     - 163.1 / 117.1 / 96.9
+     - 162.4 / 130.8 / 116.5
+     - 637.4 / 477.0 / 386.3
+     - 392.2 / 291.2 / 232.4
    * - ``reg_*`` (``cfg_clk``)
      - 2,250
-     - -114.7 / -97.3 / -83.8
-     - 234.7 / 174.8 / 142.1
-     - 481.4 / 349.0 / 272.7
+     - -91.1 / -80.4 / -70.6
+     - 255.1 / 189.7 / 154.2
+     - 509.6 / 369.6 / 289.0
+     - 395.6 / 288.8 / 226.7
 
-The models are nominal: ``write_timing_model`` leaves out the 5% OCV derates
-and writes one table for each arc from the late path, so a model is optimistic
-against the block's own timing. ``make check-view-models`` compares the slack
-through the ports with the least setup and the least hold slack of each kind
-and clock, in OpenSTA sessions of their own for each corner, the block from its
-netlist and SPEF and the model in a wrapper, both with the corner's view SDC.
-On run 9's views it fails its 10 ps tolerance: every one of the 192 figures
-reads larger slack in the model (``build/flow/reports/view_models.txt``):
+``make check-view-models`` compares, at each corner, the slack through the ports
+with the least setup and the least hold slack of each kind and clock, in
+OpenSTA sessions of their own: the block from its netlist and SPEF, and the two
+models in a wrapper, both with the corner's view SDC. Both sides leave the
+driving cell off the clock ports, since the models start from a sharp edge; the
+block's sign-off drives them through a BUFx4, which makes its clock about
+25 ps later at SS (15 ps in the driving cell and a slower edge into the first
+buffer, read on run 9's database). ``make check-view-models`` passed on run
+10's views. The largest difference over 192 figures is 3.7 ps
+(``build/flow/reports/view_models.txt``). A positive figure means the model
+reads more slack than the block:
 
 .. list-table::
    :header-rows: 1
@@ -219,26 +255,30 @@ reads larger slack in the model (``build/flow/reports/view_models.txt``):
      - TT
      - FF
    * - Input to register, setup
-     - +12.4 to +27.8
-     - +10.6 to +22.4
-     - +9.7 to +19.6
+     - +2.2 to +3.7
+     - +1.5 to +2.4
+     - +1.1 to +1.8
    * - Input to register, hold
-     - +20.8 to +30.7
-     - +14.1 to +20.8
-     - +10.4 to +16.0
+     - -3.7 to -1.8
+     - -2.4 to -1.3
+     - -1.8 to -0.9
    * - Register to output, setup
-     - +4.3 to +10.7
-     - +3.1 to +6.2
-     - +2.2 to +3.8
+     - -1.8 to -0.4
+     - -1.2 to -0.3
+     - -0.9 to -0.2
    * - Register to output, hold
-     - +10.5 to +194.2 (``desc_ready``)
-     - +7.9 to +51.3
-     - +5.6 to +36.7
+     - +0.4 to +1.8
+     - +0.3 to +1.2
+     - +0.2 to +0.9
 
-The hold arcs of outputs take the late clock-to-output, which is why output hold
-is furthest off. Until the models carry the derates and early arcs, time the
-block at the top by its netlist and SPEF with the view SDC; a top that uses the
-Liberty models must keep at least these figures of margin at the ports.
+The inputs' constraints are scalars, with no input-transition index. So the
+BUFx4 driving cell of the SDC on the data inputs slows the block's paths a
+little more than the model's. The tables move at 5 fF, and the slope of the
+nominal model's load table gives the rest.
+
+On run 9's views, before the models carried the derates and the early arcs,
+every figure was optimistic, by up to 30.7 ps at the inputs and 194.2 ps on
+output hold at SS, and the check failed its 10 ps tolerance.
 
 Resets
 ------
@@ -268,10 +308,10 @@ and the flow writes the chains, their lengths and inversion parity into
 ``build/flow/scan_chains.txt``. Chain 7 passes from ``clk`` flops to ``cfg_clk``
 flops once, through a lockup latch. The reset and cross-clock synchronizers are
 not on the chains. The tester drives ``clk`` and ``cfg_clk`` in phase, and the
-``cfg_clk`` root is delayed after the tree, by seven BUFx4 cells in run 9, to
+``cfg_clk`` root is delayed after the tree, by seven BUFx4 cells in run 10, to
 within 15 ps of the mean latency of ``clk`` at the clock-tree stage, so that
 paths between them meet hold. At the final layout the ``cfg_clk`` mean is
-322.3 ps against 293.3 ps for ``clk`` at SS, and shift hold is met by 8.6 ps
+322.3 ps against 293.1 ps for ``clk`` at SS, and shift hold is met by 8.1 ps
 at FF.
 
 Estimates

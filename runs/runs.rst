@@ -179,3 +179,29 @@ clocks are ideal.
      - 0
      - 0 router, 0 deck
      - 7,129.1 (sign-off count)
+   * - 10
+     - clock tree to detailed route, from an empty build folder
+     - as run 8
+     - as run 8
+     - as run 8
+     - 0
+     - 0 router
+     - as run 8
+   * - 10
+     - routed ECO without the electrical margin, at ``d7976be``
+       (``runs/run10_clean.rst``)
+     - -17.6 (flow)
+     - -17.6
+     - +8.1 (FF, flow)
+     - 0
+     - 0 router
+     - 7,217.7 (flow, before fill)
+   * - 10
+     - Vt ECO, final, sign-off at ``8dd753c`` in the same build folder;
+       ``SIGNOFF PASS``
+     - +8.147 (sign-off)
+     - 0
+     - +8.06 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,127.7 (sign-off count)

@@ -5,10 +5,10 @@ transcoding chip. It filters each 16 x 16 block of 8-bit samples against a
 bilinear quarter-sample prediction from the previous filtered picture, with a
 blend weight chosen from the block's energy and quantizer, and its output is
 bit-exact with the reference model in `model/`. It is hardened as one flat
-ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and 50,947 placed
+ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and 50,944 placed
 standard cells (46,175 at synthesis) at 16 lanes.
 
-![mctf floorplan of run 9, placed cells by unit](runs/floorplan_units_run9.png)
+![mctf floorplan of run 10, placed cells by unit](runs/floorplan_units_run10.png)
 
 Current rows and descriptors enter on the west edge. The window SRAMs in the
 north-west hold the reference picture, with the fetch port above them. Motion
@@ -23,57 +23,69 @@ the run records in `runs/`.
 
 ## Status
 
-Release 1.0 is **not signed off**. Run 9 (`runs/run9_clean.rst`), a whole
-`make -k -j3 signoff` from an empty build folder at commit `26f1c17` (4 h 33
-min), ended `SIGNOFF FAIL mctf (not signed off): 26 passed; failed: slack`:
+Release 1.0 is not released yet. Run 10's build is signed off, but the issue's
+one `make signoff` from an empty build folder at the release commit has not
+been run. Run 10 (`runs/run10_clean.rst`) is two makes:
 
-* `slack`: one endpoint misses setup at SS by 0.133 ps
-  (`u_blend_buffer.g_slot[2].weight_q[4]_reg/D`), in `signoff/pending`. The
-  routed ECO's electrical repair kept a 10% margin and buffered a net that met
-  the Liberty limit, on that path. Commit `7410cbb` repairs against the limits
-  alone; on the same routed database that leaves one buffer, on the net that
-  failed in run 8, and setup repair at +16.7 ps estimated. No whole run has
-  tested it yet.
+* One `make -k -j3 signoff` from an empty build folder at commit `d7976be`
+  (4 h 16 min). Its routed ECO left -17.6 ps setup at SS, so it was stopped
+  during its `signoff` run.
+* One `make -k -j3 signoff` at `8dd753c` in the same build folder (32 min). It
+  kept every stage up to the ECO route, whose inputs had not changed. It ran
+  the new Vt ECO (`flow/eco_vt.tcl`: five cells swapped to SLVT, no wire
+  changed), fill, views, `signoff` and the own checks.
 
-Closed by run 9: run 8's `electrical` miss (35 pins over 320 ps on one net
-of 106 loads), now under the limit at every pin; every other check passed,
-including `clocks`, `drc`, `lvs`, `ir`, `power`, `mutants`, `gatesim` and
-`rtl`. Every own check passed, and `make own-check-faults` caught 15 of 15
-planted faults.
+Results on that build:
 
-Open besides: `make check-view-models` fails its 10 ps tolerance on run 9's
-views. Every compared figure of the Liberty models is optimistic: by 12 to 31 ps
-at the input ports at SS, and by up to 194 ps on output hold (`desc_ready`).
-The integration notes give the table and say how to time the block at the top
-instead. `signoff run --release` was not run on run 9, since `slack` fails.
+* Its `signoff` run ended `SIGNOFF PASS mctf: 27 passed`.
+* `signoff run signoff/mctf.toml --release`, from the checkout at `2249f56`
+  (`8dd753c` and the run's `runs/signoff.csv`), ended `SIGNOFF PASS mctf: 29
+  passed`, `lock` and `record` included.
+* Every own check passed, and `make own-check-faults` caught 15 of 15 planted
+  faults.
+* `make check-view-models` passed: the Liberty models lie within 3.7 ps of
+  the block over 192 figures.
 
-Run 6's database ended `SIGNOFF PASS` but was built stage by stage; runs 7 and
-8 are in `runs/`.
+`signoff/pending` is empty.
+
+Open:
+
+* The Vt ECO stage has not yet run in a make from an empty build folder. One
+  `make signoff` from an empty build folder at the release commit is what
+  remains before 1.0.
+* The Liberty models rest on `write_timing_model`'s nominal tables, moved to
+  the block's derated figures at the SDC's 5 fF load. Their clock
+  insertion-delay arcs stay nominal.
+* Figures through the SRAMs rest on their typical-only models (integration
+  notes, Estimates).
+
+Runs 6 to 9 are in `runs/`. Run 9's sign-off missed setup by 0.133 ps, and its
+Liberty models were optimistic by up to 194.2 ps. Run 10's build closes both.
 
 ## Targets and results
 
-Figures of run 9 (`runs/run9_clean.rst`), the whole `make signoff` at commit
-`26f1c17`, from its `signoff` run and own checks, unless another run is named.
+Figures of run 10 (`runs/run10_clean.rst`), from its `signoff` run at commit
+`8dd753c` and its own checks, unless another run is named.
 
-| Target | Limit | Run 9 | Check |
+| Target | Limit | Run 10 | Check |
 |---|---|---|---|
 | Block time at 16 lanes (`bench_block_cycles`) | at most 17 cycles | 17.00 | testbench `workload` |
 | Latency, last current row to first filtered row | at most 15 cycles | 13 | testbench `workload` |
 | Lanes | 8 to 16 | 16 | `mctf_pkg` |
-| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 50,947 placed (taps and fill aside) | signoff |
+| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 50,944 placed (taps and fill aside) | signoff |
 | Starting utilization | 53% | 53.24% | floorplan check |
 | Outline | 1.5:1, wider than tall; die at most 18,100 um2 | die 164.430 x 109.620 um (1.5000:1, 18,024.8 um2), core 160.056 x 105.300 um (floorplan report) | signoff `goals` |
-| Setup at SS, functional | no violation | **-0.133 ps** on 1 endpoint (pending); +113.6 ps at TT, +166.9 ps at FF | signoff `slack` |
-| Hold, functional | no violation | met: +8.6 ps at FF, +25.2 ps at SS | signoff `slack` |
-| Hold in shift mode | no violation | met: +8.6 ps at FF | signoff `slack` |
-| Detailed route | no violation | 0 (ECO route of the whole block, 95.2 min on 12 threads) | flow |
-| DRC, LVS, antennas | clean | DRC 0 (13,780 markers in rules that stock blocks break too), LVS by connectivity passes, no antenna rule in the kit | signoff |
-| Slew, capacitance | Liberty limits | met at every pin (run 8: 340.4 ps against 320 ps on one net) | signoff `electrical` |
-| Clock slew at clock pins | at most 60 ps at TT | met | signoff `clocks` |
-| Clock-tree slew, every pin | at most 90 ps, every corner | 78.1 ps worst (func SS) | `make check-clock-slew` |
-| Port skew, clk | at most 47.05 ps | 33.8 ps at SS | signoff `clocks` |
-| Static IR drop | 3% | 2.18% (15.3 mV) at the top's M8 crossings | signoff `ir` |
-| SLVT share | at most 32% of cells | 810 of 50,947 (1.59%) | `make check-vt` |
+| Setup at SS, functional | no violation | met: +8.1 ps at SS, +115.3 ps at TT, +166.7 ps at FF | signoff `slack` |
+| Hold, functional | no violation | met: +8.1 ps at FF, +24.8 ps at SS | signoff `slack` |
+| Hold in shift mode | no violation | met: +8.1 ps at FF | signoff `slack` |
+| Detailed route | no violation | 0 (ECO route of the whole block, 99.6 min on 12 threads) | flow |
+| DRC, LVS, antennas | clean | DRC 0 (13,836 markers in rules that stock blocks break too), LVS by connectivity passes, no antenna rule in the kit | signoff |
+| Slew, capacitance | Liberty limits | met at every pin, worst 309 ps against 320 ps and 17.8 fF against 23.04 fF | signoff `electrical` |
+| Clock slew at clock pins | at most 60 ps at TT | 53.3 ps | signoff `clocks` |
+| Clock-tree slew, every pin | at most 90 ps, every corner | 80.0 ps at SS, 77.0 ps at TT, 79.2 ps at FF | `make check-clock-slew` |
+| Port skew, clk | at most 47.05 ps | 34.0 ps at SS | signoff `clocks` |
+| Static IR drop | 3% | 2.18% (15.3 mV) on VDD, 1.19% on VSS, at the top's M8 crossings | signoff `ir` |
+| SLVT share | at most 32% of cells | 817 of 50,944 (1.60%) | `make check-vt` |
 | Flops behind clock gates | at least 90% | 94.40% (5,648 of 5,983) | `make check-gating` |
 | Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 13.5% and 25.1% of 21.31 mW (TT, routed parasitics) | `make check-power` |
 | Multiplier and squarer operand toggles, idle | none | 0 | `make check-idle-toggles` |
@@ -117,6 +129,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make check-view-models` | The Liberty models against the block's own timing at each corner, with the view SDC (no driving cell on the clock ports, `flow/model_sdc.tcl`), at the ports with the least setup and hold slack; table in `build/flow/reports/view_models.txt`, fails beyond `MODEL_TOLERANCE_PS` (10 ps) |
 | `make own-checks` | The project's own checks on the final database: scan shift, four-state reset, power ratios, idle operand toggles, SLVT share, clock gating, clock-tree slew at each mode and corner, IR source points, the two arithmetic proofs and the reset synchronizer proof |
 | `make own-check-faults` | Plants a fault for each own check in a copy of its input and requires the check to fail |
-| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; 4 h 33 min from an empty build folder in run 9 (`make -k -j3 signoff`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; 4 h 33 min from an empty build folder in run 9 (`make -k -j3 signoff`); the Vt ECO stage came after. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout.
