@@ -114,7 +114,7 @@ module mctf (
   logic       head_last;
   logic       row_admit;
   logic       row_admit_seq;
-  logic [1:0] row_admit_plane;
+  logic [8:0] row_units;
   logic       slot_release;
   logic       info_pop;
   logic       block_done;
@@ -182,7 +182,6 @@ module mctf (
     .head_last(head_last),
     .row_admit(row_admit),
     .row_admit_seq(row_admit_seq),
-    .row_admit_plane(row_admit_plane),
     .slot_release(slot_release),
     .info_pop(info_pop),
     .block_done(block_done),
@@ -204,10 +203,6 @@ module mctf (
     .fetch_ready(fetch_ready_q),
     .fetch_data(fetch_data),
     .fetch_last(fetch_last),
-    .plane_width_0(plane_width_0),
-    .plane_width_1(plane_width_1),
-    .plane_width_2(plane_width_2),
-    .plane_width_3(plane_width_3),
     .read_request(read_request),
     .read_row(read_row),
     .read_lo(read_lo),
@@ -224,7 +219,7 @@ module mctf (
     .row_end(row_end),
     .row_admit(row_admit),
     .row_admit_seq(row_admit_seq),
-    .row_admit_plane(row_admit_plane),
+    .row_admit_units(row_units),
     .fetch_error_set(fetch_error_set)
   );
 
@@ -239,11 +234,13 @@ module mctf (
     .plane_width_3(plane_width_3),
     .mc_ready(mc_ready),
     .admit(admit),
+    .row_admit(row_admit),
     .head_mv_x(head_mv_x),
     .head_mv_y(head_mv_y),
     .head_plane(head_plane),
     .head_bx(head_bx),
     .head_last(head_last),
+    .row_units(row_units),
     .read_request(read_request),
     .read_row(read_row),
     .read_lo(read_lo),

@@ -26,7 +26,6 @@ module mctf_desc (
 
   output logic        row_admit,
   output logic        row_admit_seq,
-  output logic [1:0]  row_admit_plane,
 
   input  logic        slot_release,
   input  logic        info_pop,
@@ -150,10 +149,8 @@ module mctf_desc (
   always_ff @(posedge clk) begin
     if (rst) begin
       admit_seq_q <= 1'b0;
-      row_admit_plane <= 2'd0;
     end else if (admit) begin
       admit_seq_q <= row_seq_q;
-      row_admit_plane <= head_plane;
     end
   end
 

@@ -30,6 +30,10 @@ module mctf_row_fifo
   output logic [127:0]          row_mc
 );
 
+  // At 8 lanes a row takes two cycles downstream, so ready stays low in the cycle after a
+  // transfer.
+  localparam bit PACED = BEATS > 1;
+
   // Counters
   logic [2:0] write_pointer_q;
   logic [2:0] read_pointer_q;
@@ -64,7 +68,7 @@ module mctf_row_fifo
       read_pointer_q <= read_pointer_q + 3'(row_valid_q);
       rows_q <= rows_next;
       reserved_q <= reserved_q + 4'(reserve) - 4'(row_valid_q);
-      ready_q <= rows_next + 4'(row_written_next) > 4'(transfer);
+      ready_q <= (rows_next + 4'(row_written_next) > 4'(transfer)) & ~(PACED & transfer);
       row_valid_q <= transfer;
       row_index_q <= row_index_q + 4'(row_valid_q);
     end

@@ -14,14 +14,6 @@ module mctf_window (
   input  logic [255:0] fetch_data,
   input  logic         fetch_last,
 
-  // Widths are multiples of 16, so their low four bits are not used.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [12:0]  plane_width_0,
-  input  logic [12:0]  plane_width_1,
-  input  logic [12:0]  plane_width_2,
-  input  logic [12:0]  plane_width_3,
-  /* verilator lint_on UNUSEDSIGNAL */
-
   input  logic         read_request,
   input  logic         read_first,
   input  logic [4:0]   read_row,
@@ -40,7 +32,7 @@ module mctf_window (
 
   input  logic         row_admit,
   input  logic         row_admit_seq,
-  input  logic [1:0]   row_admit_plane,
+  input  logic [8:0]   row_admit_units,
   output logic         fetch_error_set
 );
 
@@ -121,7 +113,7 @@ module mctf_window (
   // once the fill has left the row.
   logic [1:0] fill_slot_q;
   logic [4:0] fill_row_q;
-  logic [6:0] fill_group_q;
+  logic [7:0] fill_group_q;
   logic       fill_seq_q;
   logic [1:0] fill_lead_q;
   logic       group_done;
@@ -140,14 +132,14 @@ module mctf_window (
     if (rst) begin
       fill_slot_q <= 2'd0;
       fill_row_q <= 5'd0;
-      fill_group_q <= 7'd0;
+      fill_group_q <= 8'd0;
       fill_seq_q <= 1'b0;
       fill_lead_q <= 2'd0;
     end else begin
       fill_slot_q <= fill_slot_next;
       fill_row_q <= fill_row_next;
       if (group_done) begin
-        fill_group_q <= head_last ? 7'd0 : fill_group_q + 7'd1;
+        fill_group_q <= head_last ? 8'd0 : fill_group_q + 8'd1;
       end
       fill_seq_q <= fill_seq_q ^ row_done;
       fill_lead_q <= fill_lead_q + 2'(row_done) - 2'(row_end);
@@ -209,7 +201,7 @@ module mctf_window (
     always_ff @(posedge tag_clk) begin
       if (start) begin
         old_tag_q <= new_tag_q;
-        new_tag_q <= {fill_seq_q, fill_group_q};
+        new_tag_q <= {fill_seq_q, fill_group_q[6:0]};
       end
     end
 
@@ -221,7 +213,7 @@ module mctf_window (
     if (rst) begin
       base_q[0] <= 2'd0;
       base_q[1] <= 2'd0;
-    end else if (fill_start & (fill_group_q == 7'd0)) begin
+    end else if (fill_start & (fill_group_q == 8'd0)) begin
       base_q[fill_seq_q] <= fill_slot_q;
     end
   end
@@ -308,7 +300,7 @@ module mctf_window (
   // it reads. In steady state that group is complete long before, but at the start of a
   // stream it keeps blocks from starting early and then waiting for the fill one by one.
   assign paced_group = {1'b0, reader_block[7:1]} + 8'd1;
-  assign paced = ~read_first | (fill_lead_q != 2'd0) | ({1'b0, fill_group_q} > paced_group);
+  assign paced = ~read_first | (fill_lead_q != 2'd0) | (fill_group_q > paced_group);
   assign read_issued = read_request & paced & lo_ready & (hi_ready | (read_word_hi == 4'd0));
 
   // Storage
@@ -325,62 +317,59 @@ module mctf_window (
   end
 
   // Framing check
-  // Each block row's group count is compared with its plane's width once both the row's
-  // fetch_last and its first admission are seen, in either order.
-  logic [7:0] groups_expected [4];
+  // A block row's group count comes from the width kept at its first admission. The row is
+  // judged when its fetch_last is written, when its fill completes group NG - 1 without
+  // fetch_last, or a cycle after its admission if the fill has already passed that group.
+  logic [7:0] groups_admitted;
   logic [7:0] groups_fetched;
-  logic [3:0] groups_match;
   logic       fetch_last_early;
   logic [1:0] mismatch;
+  logic [1:0] overrun;
 
-  assign groups_expected[0] = plane_width_0[12:5] + 8'(plane_width_0[4]);
-  assign groups_expected[1] = plane_width_1[12:5] + 8'(plane_width_1[4]);
-  assign groups_expected[2] = plane_width_2[12:5] + 8'(plane_width_2[4]);
-  assign groups_expected[3] = plane_width_3[12:5] + 8'(plane_width_3[4]);
-  assign groups_fetched = {1'b0, fill_group_q} + 8'd1;
-
-  for (genvar i = 0; i < 4; i++) begin : g_match
-    assign groups_match[i] = groups_fetched == groups_expected[i];
-  end
-
+  assign groups_admitted = row_admit_units[8:1] + 8'(row_admit_units[0]);
+  assign groups_fetched = fill_group_q + 8'd1;
   assign fetch_last_early = fill_write & head_last & (fill_row_q != 5'd31);
 
   for (genvar q = 0; q < 2; q++) begin : g_frame
     logic       fetched_q;
     logic       admitted_q;
-    logic [3:0] match_q;
-    logic [1:0] plane_q;
+    logic       admit_check_q;
+    logic [7:0] expected_q;
+    logic [7:0] fetched_count_q;
+    logic       filling;
     logic       fetched_now;
     logic       admitted_now;
     logic       fetched;
-    logic       admitted;
-    logic [3:0] match;
-    logic [1:0] plane;
+    logic [7:0] count;
 
-    assign fetched_now = row_done & (fill_seq_q == 1'(q));
+    assign filling = fill_seq_q == 1'(q);
+    assign fetched_now = row_done & filling;
     assign admitted_now = row_admit & (row_admit_seq == 1'(q));
     assign fetched = fetched_q | fetched_now;
-    assign admitted = admitted_q | admitted_now;
-    assign match = fetched_q ? match_q : groups_match;
-    assign plane = admitted_q ? plane_q : row_admit_plane;
-    assign mismatch[q] = fetched & admitted & ~match[plane];
+    assign count = fetched_q ? fetched_count_q : groups_fetched;
+    assign mismatch[q] = fetched & admitted_q & (count != expected_q);
+    assign overrun[q] = filling & ~fetched_q
+                      & ((admitted_q & group_done & ~head_last & (groups_fetched == expected_q))
+                         | (admit_check_q & (fill_group_q >= expected_q)));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         fetched_q <= 1'b0;
         admitted_q <= 1'b0;
+        admit_check_q <= 1'b0;
       end else begin
-        fetched_q <= fetched & ~admitted;
-        admitted_q <= admitted & ~fetched;
+        fetched_q <= fetched & ~admitted_q;
+        admitted_q <= admitted_now | (admitted_q & ~fetched);
+        admit_check_q <= admitted_now;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (fetched_now & ~fetched_q) begin
-        match_q <= groups_match;
+      if (fetched_now) begin
+        fetched_count_q <= groups_fetched;
       end
-      if (admitted_now & ~admitted_q) begin
-        plane_q <= row_admit_plane;
+      if (admitted_now) begin
+        expected_q <= groups_admitted;
       end
     end
   end
@@ -389,7 +378,7 @@ module mctf_window (
     if (rst) begin
       fetch_error_set <= 1'b0;
     end else begin
-      fetch_error_set <= fetch_last_early | (mismatch != 2'b00);
+      fetch_error_set <= fetch_last_early | (mismatch != 2'b00) | (overrun != 2'b00);
     end
   end
 
