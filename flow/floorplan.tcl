@@ -72,7 +72,7 @@ lappend report [format "  standard cells with scan flops: %.1f um2" $cell_area]
 lappend report "  macros:"
 lappend report {*}$lines
 lappend report [format "  macros in all: %.1f um2" $macro_area]
-lappend report [format "  core area needed: (%.1f + %.1f) / %.2f = %.1f um2" $cell_area $macro_area $core_utilization $needed]
+lappend report [format "  core area needed: (%.1f + %.1f) / %.3f = %.1f um2" $cell_area $macro_area $core_utilization $needed]
 lappend report [format "  die height at %.1f:1 around that core: %.3f um, rounded down to %d rows: %.3f um" \
     $die_aspect $height_exact [expr {round($die_height / $row_height)}] $die_height]
 lappend report [format "  die width: %.3f x %.1f = %.3f um" $die_height $die_aspect $die_width]

@@ -66,7 +66,7 @@ try:
         problems.append(f"no cells read from {netlist_path}")
     utilization = 100.0 * total / (microns(core.dx()) * microns(core.dy()))
     target = 100.0 * float(setting("core_utilization"))
-    detail = f"{utilization:.2f}% for {len(masters)} cells and macros (target {target:.0f}%)"
+    detail = f"{utilization:.2f}% for {len(masters)} cells and macros (target {target:.1f}%)"
     if not UTILIZATION_BAND[0] <= utilization - target <= UTILIZATION_BAND[1]:
         problems.append(f"starting utilization {utilization:.2f}%, target {target:.2f} + {UTILIZATION_BAND[0]} "
                         f"to {UTILIZATION_BAND[1]}")
