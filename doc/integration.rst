@@ -97,7 +97,7 @@ about 52.8 mW in each (``power/mctf_power.txt`` of run 10's views).
 Clocks
 ------
 
-``clk`` (1.0625 GHz) and ``cfg_clk`` (200 MHz) are asynchronous to each other
+``clk`` (1.0625 GHz) and ``cfg_clk`` (at most 200 MHz) are asynchronous to each other
 and enter on the south edge. Every path between them is bounded by a maximum
 delay of one core period and is not timed for hold, because the register port
 crosses by a four-phase handshake with held data. The block's own trees give
@@ -285,18 +285,21 @@ Resets
 
 The reset pins are asynchronous and enter the block through two-flop
 synchronizers. ``rst_n`` must be low for at least 8 ``clk`` cycles, and
-``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles, with both clocks running. At
-power-up ``rst_n`` stays low until ``cfg_rst_n`` has risen. The block's logic is
-in reset from the third or fourth edge after a pin falls to the third or fourth
-edge after it rises, and ready, valid and acknowledge outputs are low all that
-time. Both pins must be high while the scan chains shift.
+``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles, with both clocks running.
+Whenever both pins are low together, as at power-up, ``rst_n`` stays low for at
+least one ``clk`` cycle after ``cfg_rst_n`` has risen. A reset of one pin alone needs no order. The block's
+logic is in reset from the third or fourth edge after a pin falls to the third
+or fourth edge after it rises, and ready, valid and acknowledge outputs are low
+all that time. Both pins must be high while the scan chains shift.
 
 Registers
 ---------
 
 Widths and weights for a new transcode may be written only while
 ``STATUS.busy`` is low, and the next transcode's descriptors follow the writes.
-A write while blocks are in flight would reach an unknown number of them.
+A write while blocks are in flight would reach an unknown number of them. A
+width write applies from the next block row (Interface, Fetch stream), so a
+block row keeps its width even where ``busy`` is low between two of its blocks.
 
 Test
 ----

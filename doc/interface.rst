@@ -13,8 +13,10 @@ Every streaming interface is valid/ready. A transfer happens on a rising edge of
 block comes straight from a flop (gated only by the reset, see `Resets`_), so an
 outside device can sample it early in the cycle. Valid, once raised by the
 sender, is expected to stay high until the transfer, with the data held; the
-block itself keeps that rule on its outputs. Sample ``i`` of a 128-bit row lies
-in bits ``[8i+7:8i]``, and sample ``i`` of a 256-bit fetch beat likewise.
+block itself keeps that rule on its outputs. A sender raises valid without
+waiting for ready. Between block rows, ``fetch_ready`` rises only after
+``fetch_valid``. Sample ``i`` of a 128-bit row lies in bits ``[8i+7:8i]``, and
+sample ``i`` of a 256-bit fetch beat likewise.
 
 Ports
 -----
@@ -38,7 +40,7 @@ Ports
    * - ``cfg_clk``
      - in
      - 1
-     - Register-port clock, 200 MHz, asynchronous to ``clk``.
+     - Register-port clock, at most 200 MHz, asynchronous to ``clk``.
    * - ``cfg_rst_n``
      - in
      - 1
@@ -172,14 +174,16 @@ beyond ``W`` in the last group may hold any value; the block never uses them.
 other beat.
 
 Block rows are fetched in the same order as their descriptors are sent. The
-fabric may send beats at any rate and may run ahead of the descriptors, even
-before the width register of their plane is written, because the width is used
-only when the first block of the row is admitted. The block holds
-``fetch_ready`` low until it can store a beat.
+width of a block row is read from the width register of its plane when the
+row's first block is admitted, and that one value is used for the framing check
+and for every block of the row. A later write to the register applies from the
+next block row. The fabric may send beats at any rate and may run ahead of the
+descriptors, even before the width register of their plane is written. The
+block holds ``fetch_ready`` low until it can store a beat.
 
-A beat is checked against the width register of its block row's plane. If
-``fetch_last`` comes on a beat other than the last of group ``NG - 1``, the
-block sets ``STATUS.fetch_error``. The filtered output of that block row and of
+The block sets ``STATUS.fetch_error`` if ``fetch_last`` comes on a beat other
+than the last of group ``NG - 1``, or if the last beat of group ``NG - 1``
+comes without ``fetch_last``. The filtered output of that block row and of
 later block rows is then undefined until the core is reset.
 
 Timing of a block
@@ -194,8 +198,9 @@ At 8 lanes this allows at most one current row every two cycles.
 The latency is counted from the cycle in which the last current row of a block is
 transferred to the first cycle in which the block's first filtered row is valid
 on ``filt_data``. It is at most 15 cycles at either lane count when
-``filt_ready`` is high and earlier blocks have left. The measured figures are in
-the specification.
+``filt_ready`` is high and the previous block's last filtered row has left
+before this block's first one is due. The measured figures are in the
+specification.
 
 Filtered rows leave in the order of the current rows, 16 per block. A filtered
 row of block ``k`` never leaves before the last current row of block ``k`` is
@@ -244,11 +249,14 @@ captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` in that cycle, so they
 need only be valid in the cycles in which ``reg_req`` is high. It then performs
 the access in the core and raises ``reg_ack``, with ``reg_rdata`` valid for a
 read, for as long as ``reg_req`` stays high. The requester drops ``reg_req`` and
-the block then drops ``reg_ack``. An access takes about 5 ``cfg_clk`` cycles
-from request to acknowledge. ``reg_rdata`` is zero after a write.
+the block then drops ``reg_ack``. With the port idle, the block takes a request
+on the first ``cfg_clk`` edge at which ``reg_req`` is high and raises ``reg_ack``
+on the third edge after that one, so a requester on ``cfg_clk`` sees the
+acknowledge 5 cycles after it raised the request. An access takes longer while
+the core is in reset. ``reg_rdata`` is zero after a write.
 
 ``reg_addr`` is a register number. Unlisted numbers read as zero and ignore
-writes.
+writes. Bits outside a register's field read as zero and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +306,8 @@ Order where requests meet
 
 - A width write takes effect at the end of the core cycle in which the access is
   performed, and a weight write one cycle later. A table lookup before then reads
-  the old entry. Which blocks
-  in flight see a new width or weight is not defined, so software writes widths
+  the old entry. Which block rows in flight see a new width, and which blocks a
+  new weight, is not defined, so software writes widths
   and weights only while ``STATUS.busy`` is low, and sends the next descriptors
   after the acknowledge. The testbench checks bit-exact output only under that
   rule; a weight write during traffic is checked to leave the entries that the
@@ -329,15 +337,17 @@ earlier, so every gated register with a reset value sees a clock edge while its
 reset is asserted.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles, and ``cfg_rst_n`` for at
-least 4 ``cfg_clk`` cycles, with both clocks running. At power-up ``rst_n`` must
-also stay low until ``cfg_rst_n`` has risen. The register request toward the
-core comes from a ``cfg_clk`` flop that only ``cfg_rst_n`` clears; a core that
-left reset first would synchronize the request's power-up level, which may be
-high, and perform an access with address and data that were never written. With
-this order the request is low from the third ``cfg_clk`` edge of the reset, and
-the core's synchronizer has passed that low level on before the core leaves
-reset. Later resets need no order, because the request flop then holds a known
-level.
+least 4 ``cfg_clk`` cycles, with both clocks running. Whenever both pins are
+low together, as at power-up, ``rst_n`` must stay low for at least one ``clk``
+cycle after ``cfg_rst_n`` has risen. The register request toward the core comes from a ``cfg_clk`` flop that
+only ``cfg_rst_n`` clears. A core that left reset first would synchronize the
+request level from before the register-port reset. At power-up that level may
+be high, and the core would perform an access with address and data that were
+never written. Later, a write in flight when the pins fell could be performed
+after the core's reset and leave its value in place of the reset value. With
+this order the register-port reset clears the request, and the core's
+synchronizer has passed the low level on before the core leaves reset. A reset
+of one pin alone needs no order.
 
 .. list-table::
    :header-rows: 1
@@ -349,16 +359,25 @@ level.
      - Clears every queue, the window, the pipelines and the statistics banks,
        sets every register to its reset value (widths 3840, weights 256) and
        clears ``STATUS`` and ``BLOCKS``. Blocks in flight are lost, and their
-       remaining filtered rows and records are never sent. A register request
-       that is pending when the core leaves reset is performed then.
+       remaining filtered rows and records are never sent. A register access is
+       pending until ``reg_ack`` rises, and the core performs a pending access
+       when it leaves reset, a second time if it had already performed it.
+       Because of the request synchronizer this also holds for an access
+       acknowledged within the last two ``clk`` edges before the core leaves
+       reset. Other accesses performed before the reset are undone by it. After the
+       reset, descriptors and fetch beats start with the first of a block row,
+       and current rows with row 0 of its first block.
    * - ``cfg_rst_n`` alone
      - Drops ``reg_ack`` and the request toward the core. An access that the
        core has already seen is still performed, with the address and data that
-       were captured, because those flops are not reset. After the reset the
-       block takes no new request until the acknowledge from the core has
-       fallen.
+       were captured, because those flops are not reset. A request taken on the
+       third edge after the pin falls, or the fourth where the first flop takes
+       the fall one edge late, is still performed. Requests at later edges of
+       the reset are ignored. After the reset the block takes no new request
+       until the acknowledge from the core has fallen.
    * - both
-     - Both of the above. After both resets the block is as after power-up.
+     - Both of the above, with ``rst_n`` released at least one ``clk`` cycle
+       after ``cfg_rst_n``. The block is then as after power-up.
 
 While a domain is in reset every ready, valid and acknowledge output of that
 domain is low, so no transfer can complete into logic that is in reset. Ready

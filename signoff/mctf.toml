@@ -51,7 +51,7 @@ names = [
     "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
     "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
 ]
-reason = "reserved descriptor bits, and write data above bit 12, which no register holds (Interface, Descriptor and Registers)"
+reason = "the descriptor's by field, bits [31:24], which is carried for the fetch fabric and not used inside, its reserved bits [63:39], and write data above bit 12, which no register holds (Interface, Descriptor and Register port)"
 
 # Crossings between clk and cfg_clk (Interface, Register port and Resets)
 [[crossing]]
