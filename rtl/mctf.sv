@@ -112,6 +112,7 @@ module mctf (
   logic [1:0] head_plane;
   logic [7:0] head_bx;
   logic       head_last;
+  logic       head_first;
   logic       row_admit;
   logic       row_admit_seq;
   logic [8:0] row_units;
@@ -180,6 +181,7 @@ module mctf (
     .head_plane(head_plane),
     .head_bx(head_bx),
     .head_last(head_last),
+    .head_first(head_first),
     .row_admit(row_admit),
     .row_admit_seq(row_admit_seq),
     .slot_release(slot_release),
@@ -234,12 +236,12 @@ module mctf (
     .plane_width_3(plane_width_3),
     .mc_ready(mc_ready),
     .admit(admit),
-    .row_admit(row_admit),
     .head_mv_x(head_mv_x),
     .head_mv_y(head_mv_y),
     .head_plane(head_plane),
     .head_bx(head_bx),
     .head_last(head_last),
+    .head_first(head_first),
     .row_units(row_units),
     .read_request(read_request),
     .read_row(read_row),

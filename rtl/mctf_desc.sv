@@ -23,6 +23,7 @@ module mctf_desc (
   output logic [1:0]  head_plane,
   output logic [7:0]  head_bx,
   output logic        head_last,
+  output logic        head_first,
 
   output logic        row_admit,
   output logic        row_admit_seq,
@@ -124,6 +125,7 @@ module mctf_desc (
   logic       bank_ok;
 
   assign bank_ok = ~row_first_q | bank_idle[row_seq_q];
+  assign head_first = row_first_q;
   assign admit = (count_q != 3'd0) & ~admit_q & mc_ready & (slots_held_q != 3'd4) & bank_ok;
 
   always_ff @(posedge clk) begin

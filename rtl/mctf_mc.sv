@@ -25,12 +25,12 @@ module mctf_mc
 
   output logic         mc_ready,
   input  logic         admit,
-  input  logic         row_admit,
   input  logic [7:0]   head_mv_x,
   input  logic [5:0]   head_mv_y,
   input  logic [1:0]   head_plane,
   input  logic [7:0]   head_bx,
   input  logic         head_last,
+  input  logic         head_first,
   output logic [8:0]   row_units,
 
   output logic         read_request,
@@ -78,8 +78,9 @@ module mctf_mc
   logic [3:0]        first_row;
 
   // Row width
-  // A block row keeps the width that its plane had at the admission of its first block, so a
-  // width written while the row is under way applies from the next row.
+  // A block row keeps the width that its plane had when its first block was admitted, so a
+  // width written while the row is under way applies from the next row. It is registered in
+  // the admission cycle, ahead of the block's parameters.
   logic [8:0] plane_units;
   logic [8:0] row_units_q;
 
@@ -87,14 +88,15 @@ module mctf_mc
                      : head_plane == 2'd1 ? plane_width_1[12:4]
                      : head_plane == 2'd2 ? plane_width_2[12:4]
                      : plane_width_3[12:4];
-  assign width_units = row_admit ? plane_units : row_units_q;
-  assign row_units = width_units;
 
   always_ff @(posedge clk) begin
-    if (row_admit) begin
+    if (admit & head_first) begin
       row_units_q <= plane_units;
     end
   end
+
+  assign width_units = row_units_q;
+  assign row_units = row_units_q;
 
   // Columns in units of 16: the block starts at 16 column_unit + ix[3:0].
   assign column_unit = $signed({2'b00, head_bx}) + 10'($signed(head_mv_x[7:6]));
