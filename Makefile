@@ -7,6 +7,7 @@ include flow/backend.mk
 include scripts/sim.mk
 include scripts/static.mk
 include scripts/faults.mk
+include scripts/lanes8.mk
 
 .PHONY: cases test-model function check signoff own-checks
 
@@ -23,7 +24,7 @@ function:
 	$(SIGNOFF) run signoff/mctf.toml --only lock,design,bench,coverage,mutants -j 1 --out build/signoff/function
 
 # Landing check
-check: test-model function flow-ci
+check: test-model function flow-ci bench-lanes8
 
 # Project's own checks of the targets that signoff does not measure
 own-checks: own-sim-checks own-static-checks

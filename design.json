@@ -69,7 +69,8 @@
       "+test=edges",
       "+test=fetch",
       "+test=resets",
-      "+test=regs"
+      "+test=regs",
+      "+test=framing"
     ]
   },
   "spec": "doc/specification.rst",

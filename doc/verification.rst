@@ -58,17 +58,81 @@ Testbench runs
        100 cycles, and ``fetch_valid`` dropped inside groups.
    * - ``resets``
      - ``small``, ``small_default``
-     - Each reset alone in mid-traffic and both together at their minimum
-       lengths, ``cfg_rst_n`` in each cycle of a register transfer, accesses in
-       the first cycle after each reset, and the weight table back at 256.
+     - Each reset alone in mid-traffic, and both together with a width write
+       in flight, ``cfg_rst_n`` at its minimum length and ``rst_n`` released
+       one to 1.1 ``clk`` cycles after it, then every width and weight at its
+       reset value. ``cfg_rst_n`` in each cycle of a register transfer, and
+       accesses in the first cycle after each reset.
    * - ``regs``
      - ``classes``
      - Every register, ``busy``, ``BLOCKS``, a framing error and its clear,
        and a weight write during traffic to an entry that the traffic does not
        use.
+   * - ``framing``
+     - ``fetch_ahead``, ``classes``, ``width_change``, rows made in the bench
+     - The width of a block row as read at its first block's admission, and
+       ``fetch_error`` for a ``fetch_last`` that comes late, in seven cases
+       with a core reset after each (see below).
+   * - ``pacing`` (8 lanes)
+     - ``small``
+     - The last current row of block 0 held back for 100 cycles, then current
+       rows offered in every cycle with ``filt_ready`` high. No two current
+       rows may be taken on adjacent edges, and every block's latency must be
+       at most 15 cycles. At 16 lanes the run fails at once.
 
-Every run starts from both resets, and releases ``rst_n`` a random fraction of a
-``clk`` period after ``cfg_rst_n``, as the interface page asks at power-up.
+The ``framing`` run goes through its cases in this order, and ``+part=NAME``
+runs one of them alone. Each failure message names its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it shows
+   * - ``fetch_ahead``
+     - The 64 beats of a block row 64 wide are sent while ``WIDTH0`` still
+       holds 3840. ``WIDTH0 = 64`` is then written, and ``STATUS`` must read 0
+       after the write and after the row, whose output is compared.
+   * - ``short_ahead``
+     - Two groups of a row of ``classes`` (128 wide) with ``fetch_last`` on
+       beat 63 are sent while ``WIDTH0`` is 64. ``WIDTH0 = 128`` is then
+       written and the row's blocks sent, and ``fetch_error`` must rise.
+   * - ``width_change``
+     - A row of plane 3 at width 208. After blocks 0 to 4 have left and
+       ``busy`` reads low, ``WIDTH3 = 2064`` is written. Blocks 5 to 12 must
+       still come out as at width 208, including block 12, whose vector reads
+       columns 204 to 220 and so needs column 207 in place of 208 to 220.
+   * - ``wide_late_1``, ``wide_late_7``, ``wide_late_25``
+     - A row at width 4096 (128 groups) with ``fetch_last`` 1, 7 or 25 beats
+       after the last beat of group 127, and current rows offered with a
+       probability of 0.3. ``fetch_error`` must rise.
+   * - ``narrow_late_284``
+     - A row at width 160 with ``fetch_last`` 284 beats late, about nine groups.
+       ``fetch_error`` must rise.
+
+Where ``fetch_error`` must rise, the run reads ``STATUS`` until it does. It fails
+after 2,000 cycles without a transfer, which is before the watchdog, or when
+the case's traffic should long have finished.
+
+These cases have known limits. The three ``wide_late`` cases raise
+``fetch_error`` in the same cycle, when group 127 is filled, because the beats
+after it are never used, and the slot base that a wrapped group count would
+move cannot be seen at the ports once the output is undefined. ``fetch_ahead``
+and ``short_ahead`` report how many beats were taken ahead of the descriptors
+but do not require it, since taking fewer is legal, so a block that took fewer
+would pass them without meeting the fault. After a framing error only the
+``fetch_error`` bit is checked, not ``busy``.
+
+The sign-off bench cannot set ``LANES``. ``make bench-lanes8``
+(``scripts/lanes8.mk``, part of ``make check``) copies the package with
+``LANES = 8`` into ``build/lanes8``, builds the bench with it and runs
+``pacing`` and ``workload`` there. It takes the clock gate's model from
+``formal/``. Those runs are outside the sign-off bench, so coverage and mutants
+do not count them.
+
+Every run starts from both resets, and releases ``rst_n`` between 1.05 and 1.95
+``clk`` periods after ``cfg_rst_n``, as the interface page asks whenever both
+pins are low.
 Every run that finishes a case reads ``STATUS`` afterwards and fails unless it
 is zero. Every run also fails if a ready, valid or acknowledge output changes
 other than on an edge of its own clock.
@@ -233,8 +297,9 @@ Four-state netlist runs of the bench, with its first power-up releasing
 core left reset first and synchronized the register request's unknown
 power-up level, so an access with unknown address and data could be performed.
 In silicon the same order could perform a write that nobody asked for. The
-interface page now asks that ``rst_n`` stay low until ``cfg_rst_n`` has risen
-at power-up, and the bench follows it. The four-state reset check
+interface page asks that ``rst_n`` stay low for at least one ``clk`` cycle
+after ``cfg_rst_n`` has risen whenever both pins are low, and the bench follows
+it. The four-state reset check
 (``make check-reset-x``) still releases ``rst_n`` first, at both minimum
 lengths with no register request, and its control outputs are known after the
 release on the RTL and on the synthesized netlist. No RTL was changed for it.

@@ -11,7 +11,7 @@ from mctf import BLOCK, Descriptor, clamp
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES_DIR = ROOT / "tests" / "cases"
-CASE_NAMES = ["workload", "small", "small_default", "classes", "edges"]
+CASE_NAMES = ["workload", "small", "small_default", "classes", "edges", "fetch_ahead", "width_change"]
 FILES = ["counts.hex", "regs.hex", "desc.hex", "cur.hex", "fetch.hex", "filt.hex", "stat.hex"]
 
 MV_X_CORNERS = [-128, -127, -1, 0, 1, 126, 127]
@@ -289,6 +289,44 @@ def edges_case():
     return mctf.Case(writes, pictures, descriptors, current)
 
 
+def fetch_ahead_case():
+    rng = random.Random(6006)
+    width, height = 64, 16
+    ref = natural_picture(rng, width, height)
+    motions = random_motions(rng, 1)
+    cur = moved_picture(rng, ref, width, motions, [3])
+
+    blocks = width // BLOCK
+    vectors = [full_range_vector(rng) for _ in range(blocks)]
+    qps = [rng.randint(0, 63) for _ in range(blocks)]
+    descriptors = row_descriptors(0, 0, vectors, qps)
+    current = picture_blocks(cur, 0, blocks)
+
+    table = [rng.randint(0, 511) for _ in range(64)]
+    writes = [width_write(0, width)] + weight_writes(table)
+    return mctf.Case(writes, {0: ref}, descriptors, current)
+
+
+def width_change_case():
+    rng = random.Random(7007)
+    plane, width, height = 3, 208, 16
+    ref = natural_picture(rng, width, height, phase=200)
+    motions = random_motions(rng, 1)
+    cur = moved_picture(rng, ref, width, motions, [2])
+
+    blocks = width // BLOCK
+    vectors = [(rng.randint(-40, 40), rng.randint(-32, 31)) for _ in range(blocks)]
+    # Columns 204 to 220, of which 208 to 220 are clamped to column 207
+    vectors[12] = (49, vectors[12][1])
+    qps = [rng.randint(0, 63) for _ in range(blocks)]
+    descriptors = row_descriptors(plane, 0, vectors, qps)
+    current = picture_blocks(cur, 0, blocks)
+
+    table = [rng.randint(0, 160) for _ in range(64)]
+    writes = [width_write(plane, width)] + weight_writes(table)
+    return mctf.Case(writes, {plane: ref}, descriptors, current)
+
+
 DESCRIPTIONS = {
     "workload": "Plane 0, width 3840, block rows 0 and 1 of a 32-row picture (480 blocks), "
                 "vectors biased toward small values, full weight table written.",
@@ -301,6 +339,13 @@ DESCRIPTIONS = {
     "edges": "Planes 2 (width 720) and 3 (width 48), two block rows each, then one "
              "block row of plane 1 (width 512), with the corner values of mv_x and "
              "mv_y at both ends of every row.",
+    "fetch_ahead": "Plane 0, width 64, one block row of 4 blocks, full weight table written. "
+                   "The framing run sends the row's fetch beats while WIDTH0 still holds its "
+                   "reset value, and writes WIDTH0 before the descriptors.",
+    "width_change": "Plane 3, width 208, one block row of 13 blocks, low weights. Block 12 has "
+                    "mv_x = 49 and reads columns 204 to 220, so columns 208 to 220 are clamped to "
+                    "column 207. The framing run writes WIDTH3 = 2064 after block 4 has finished, "
+                    "and the expected output is still that of width 208.",
 }
 
 
@@ -312,6 +357,8 @@ def build_cases():
         "small_default": small_default_case(small),
         "classes": classes_case(),
         "edges": edges_case(),
+        "fetch_ahead": fetch_ahead_case(),
+        "width_change": width_change_case(),
     }
 
 

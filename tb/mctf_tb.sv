@@ -16,6 +16,7 @@ module mctf_tb;
   localparam int STALL_LIMIT = 5000;
   localparam int REG_TIMEOUT = 200;
   localparam int SETTLE_CYCLES = 200;
+  localparam int HANG_LIMIT = 2000;
 
   // reset state of a clock domain as seen at the ports
   localparam int UNKNOWN = 0;
@@ -761,11 +762,18 @@ module mctf_tb;
   endtask
 
   // resets at a random phase of their own clock
-  task automatic core_reset_pulse(input int cycles = 8);
+  task automatic core_reset_pulse(input int cycles = 8, input bit after_cfg = 0);
     @(posedge clk);
     #(clk_period * (0.05 + 0.9 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
     rst_n = 0;
     #(clk_period * cycles);
+
+    // with both pins low, rst_n rises one clk cycle or a little more after cfg_rst_n
+    if (after_cfg) begin
+      wait (cfg_rst_n === 1'b0);
+      wait (cfg_rst_n === 1'b1);
+      #(clk_period * (1.0 + 0.1 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
+    end
     rst_n = 1;
   endtask
 
@@ -1103,15 +1111,16 @@ module mctf_tb;
     wait_traffic_done();
     stop_traffic();
 
-    // both resets together in mid-traffic, then the block is as after power-up
+    // both resets together in mid-traffic, with a width write in flight, then the block is as
+    // after power-up
     @(posedge clk);
     start_traffic(case_counts[1]);
     wait (filt_got >= 300);
     reg_abort = 0;
     fork
-      reg_access(0, REG_STATUS, 0, value, aborted);
+      reg_access(1, REG_WIDTH0 + 8'd1, 1680, value, aborted);
       cfg_reset_pulse(4);
-      core_reset_pulse(8);
+      core_reset_pulse(8, 1);
       begin
         wait_core_in_reset();
         @(posedge clk);
@@ -1305,6 +1314,252 @@ module mctf_tb;
     reg_expect(REG_STATUS, 0, "STATUS after a core reset");
   endtask
 
+  // framing cases
+
+  // A block row of plane 0 made up here, with zero vectors and random samples, and
+  // fetch_last on the given beat only. Its outputs are not compared.
+  task automatic make_row(input string name, input int width, input int last_beat);
+    int blocks;
+    blocks = width / 16;
+    for (int k = 0; k < blocks; k++) begin
+      case_desc[k] = 64'(k) << 16;
+      case_desc[k][38] = k == blocks - 1;
+    end
+    for (int i = 0; i < 16 * blocks; i++) case_cur[i] = {random_next(RNG_TEST), random_next(RNG_TEST), random_next(RNG_TEST), random_next(RNG_TEST)};
+    for (int i = 0; i <= last_beat; i++) begin
+      for (int w = 0; w < 8; w++) case_fetch[i][32 * w +: 32] = random_next(RNG_TEST);
+      case_fetch[i][256] = i == last_beat;
+    end
+    case_counts = '{0, blocks, 16 * blocks, last_beat + 1, 16 * blocks, blocks};
+    case_name = name;
+    $display("case %s: width %0d, %0d blocks, fetch_last on beat %0d where group NG - 1 ends on beat %0d",
+             name, width, blocks, last_beat, 32 * ((width + 31) / 32) - 1);
+  endtask
+
+  task automatic program_registers(input bit widths);
+    for (int i = 0; i < case_counts[0]; i++)
+      if ((case_regs[i][39:32] >= REG_WIDTH0 && case_regs[i][39:32] < REG_WIDTH0 + 8'd4) == widths)
+        reg_write_value(case_regs[i][39:32], case_regs[i][31:0]);
+  endtask
+
+  // The fetch stream runs ahead of the held descriptors. Taking fewer beats is legal, so
+  // the count is only reported.
+  task automatic wait_beats_ahead(input int beats);
+    int deadline;
+    deadline = cycle + HANG_LIMIT;
+    while (fetch_sent < beats && cycle < deadline) @(posedge clk);
+    $display("case %s: %0d of %0d fetch beats taken ahead of the descriptors", case_name, fetch_sent, beats);
+  endtask
+
+  function automatic string traffic_counts();
+    return $sformatf("%0d of %0d descriptors, %0d of %0d rows and %0d of %0d beats taken, %0d filtered rows and %0d records received",
+                     desc_sent, desc_limit, cur_sent, cur_limit, fetch_sent, fetch_limit, filt_got, stat_got);
+  endfunction
+
+  task automatic wait_case_outputs(input int rows);
+    while (filt_got < rows || (rows == filt_expected && stat_got < stat_expected)) begin
+      @(posedge clk);
+      if (idle_cycles >= HANG_LIMIT)
+        fail($sformatf("case %s: no transfer for %0d cycles (%s)", case_name, HANG_LIMIT, traffic_counts()));
+    end
+  endtask
+
+  task automatic expect_fetch_error(input int cycles);
+    logic [31:0] value;
+    int deadline;
+    deadline = cycle + cycles;
+    forever begin
+      reg_read_value(REG_STATUS, value);
+      if (value[1]) break;
+      if (idle_cycles >= HANG_LIMIT)
+        fail($sformatf("case %s: STATUS reads %h without fetch_error, and no transfer for %0d cycles (%s)",
+                       case_name, value, HANG_LIMIT, traffic_counts()));
+      if (cycle >= deadline)
+        fail($sformatf("case %s: STATUS reads %h without fetch_error after %0d cycles (%s)",
+                       case_name, value, cycles, traffic_counts()));
+    end
+    $display("case %s: STATUS reads %h at cycle %0d (%s)", case_name, value, cycle, traffic_counts());
+  endtask
+
+  task automatic reset_core();
+    core_reset_pulse(8);
+    wait_core_in_reset();
+    @(posedge clk);
+    traffic_on <= 0;
+    check_outputs <= 1;
+    cur_duty <= 100;
+    wait_core_release_edge();
+  endtask
+
+  // beats of a 64-wide row taken while WIDTH0 is 3840
+  task automatic framing_fetch_ahead();
+    load_case("fetch_ahead");
+    program_registers(0);
+    @(posedge clk);
+    start_traffic(case_counts[1], 1);
+    wait_beats_ahead(case_counts[3]);
+    program_registers(1);
+    reg_expect(REG_STATUS, 0, "case fetch_ahead: STATUS after the width write");
+    desc_release <= MAX_BLOCKS;
+    cur_release <= MAX_BLOCKS;
+    wait_case_outputs(case_counts[2]);
+    wait_traffic_done();
+    reg_expect(REG_STATUS, 0, "case fetch_ahead: STATUS after the block row");
+  endtask
+
+  // two groups of a 128-wide row taken while WIDTH0 is 64
+  task automatic framing_short_ahead();
+    load_case("classes");
+    case_name = "short_ahead";
+    case_fetch[63][256] = 1;
+    check_outputs <= 0;
+    reg_write_value(REG_WIDTH0, 64);
+    @(posedge clk);
+    start_traffic(8, 1);
+    fetch_limit <= 64;
+    wait_beats_ahead(64);
+    reg_write_value(REG_WIDTH0, 128);
+    desc_release <= MAX_BLOCKS;
+    cur_release <= MAX_BLOCKS;
+    expect_fetch_error(4000);
+  endtask
+
+  // WIDTH3 rewritten while busy is low in the middle of a block row
+  task automatic framing_width_change();
+    logic [31:0] value;
+    int reads;
+    load_case("width_change");
+    program_case();
+    @(posedge clk);
+    start_traffic(case_counts[1], 1);
+    desc_release <= 5;
+    cur_release <= 5;
+    wait_case_outputs(16 * 5);
+    reads = 0;
+    do begin
+      reg_read_value(REG_STATUS, value);
+      reads++;
+    end while (value !== 0 && reads < 20);
+    if (value !== 0) fail($sformatf("case width_change: STATUS reads %h after block 4 has left (%s)", value, traffic_counts()));
+    reg_write_value(REG_WIDTH0 + 8'd3, 2064);
+    desc_release <= MAX_BLOCKS;
+    cur_release <= MAX_BLOCKS;
+    wait_case_outputs(case_counts[2]);
+    wait_traffic_done();
+    reg_expect(REG_STATUS, 0, "case width_change: STATUS after the block row");
+  endtask
+
+  // fetch_last a number of beats after the last beat of group NG - 1
+  task automatic framing_late_last(input string name, input int width, input int late, input int cur_percent);
+    make_row(name, width, 32 * ((width + 31) / 32) - 1 + late);
+    check_outputs <= 0;
+    reg_write_value(REG_WIDTH0, width);
+    @(posedge clk);
+    cur_duty <= cur_percent;
+    start_traffic(case_counts[1]);
+    expect_fetch_error(2 * case_counts[2] * 100 / cur_percent + 4000);
+  endtask
+
+  // +part= runs one case alone
+  task automatic test_framing();
+    string parts [$] = '{"fetch_ahead", "short_ahead", "width_change", "wide_late_1", "wide_late_7", "wide_late_25", "narrow_late_284"};
+    string only;
+    int runs;
+    only = "";
+    void'($value$plusargs("part=%s", only));
+    runs = 0;
+    foreach (parts[i]) begin
+      if (only != "" && only != parts[i]) continue;
+      case (parts[i])
+        "fetch_ahead": framing_fetch_ahead();
+        "short_ahead": framing_short_ahead();
+        "width_change": framing_width_change();
+        "wide_late_1": framing_late_last(parts[i], 4096, 1, 30);
+        "wide_late_7": framing_late_last(parts[i], 4096, 7, 30);
+        "wide_late_25": framing_late_last(parts[i], 4096, 25, 30);
+        "narrow_late_284": framing_late_last(parts[i], 160, 284, 100);
+      endcase
+      if (!failed) $display("case %s passed", parts[i]);
+      reset_core();
+      runs++;
+    end
+    if (runs == 0) fail($sformatf("unknown framing case %s", only));
+  endtask
+
+  // current-row spacing at 8 lanes
+  bit pace_check = 0;
+  bit cur_moved_before = 0;
+  int pace_adjacent = 0;
+  int pace_first_row = -1;
+  int pace_first_cycle = 0;
+
+  always @(posedge clk) begin
+    bit moved;
+    moved = cur_valid && cur_ready && core_state == LIVE;
+    if (pace_check && moved && cur_moved_before) begin
+      if (pace_adjacent == 0) begin
+        pace_first_row <= cur_sent;
+        pace_first_cycle <= cycle;
+      end
+      pace_adjacent <= pace_adjacent + 1;
+    end
+    cur_moved_before <= moved;
+  end
+
+  // The spacing rule only binds at 8 lanes, so a 16-lane build fails here rather than pass
+  // without checking it.
+  task automatic test_pacing();
+    int blocks;
+    int latency;
+    int worst;
+    int worst_block;
+    int over;
+    string spacing;
+    if (lanes != 8) begin
+      fail($sformatf("pacing needs the 8-lane build, LANES reads %0d", lanes));
+      return;
+    end
+    load_case("small");
+    program_case();
+    @(posedge clk);
+    pace_check <= 1;
+    start_traffic(case_counts[1]);
+
+    // last current row of block 0 held back
+    cur_limit <= 15;
+    wait (cur_sent == 15);
+    repeat (100) @(posedge clk);
+    cur_limit <= case_counts[2];
+    wait_traffic_done();
+    pace_check <= 0;
+
+    // latency of every block
+    blocks = case_counts[1];
+    worst = 0;
+    worst_block = 0;
+    over = 0;
+    for (int k = 0; k < blocks; k++) begin
+      latency = first_valid_cycle[k] - cur_last_cycle[k];
+      if (latency > 15) begin
+        if (over < 4) $display("block %0d: latency %0d cycles", k, latency);
+        over++;
+      end
+      if (latency > worst) begin
+        worst = latency;
+        worst_block = k;
+      end
+    end
+    $display("largest latency %0d cycles at block %0d; %0d current rows taken on the edge after the previous one",
+             worst, worst_block, pace_adjacent);
+    if (pace_adjacent > 0)
+      spacing = $sformatf("%0d current rows taken on the edge after the previous one, the first row %0d of block %0d at cycle %0d",
+                          pace_adjacent, pace_first_row, pace_first_row / 16, pace_first_cycle);
+    else spacing = "current rows at least two cycles apart";
+    if (pace_adjacent > 0 || over > 0)
+      fail($sformatf("case small at 8 lanes: %s; %0d blocks with latency above 15 cycles, largest %0d at block %0d",
+                     spacing, over, worst, worst_block));
+  endtask
+
   // sequence
   initial begin
     rst_n = 0;
@@ -1325,12 +1580,12 @@ module mctf_tb;
     foreach (rng_state[i]) repeat (4) void'(random_next(i));
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
 
-    // power-up: both resets, longer than their minimum; rst_n rises after cfg_rst_n, as the
-    // specification asks at power-up
+    // power-up: both resets, longer than their minimum; rst_n rises at least one clk cycle
+    // after cfg_rst_n, as the interface asks whenever both pins are low
     #(clk_period * 20.5);
     #(cfg_period * (1.05 + 0.9 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
     cfg_rst_n = 1;
-    #(clk_period * (0.05 + 0.9 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
+    #(clk_period * (1.05 + 0.9 * real'(random_range(RNG_PHASE, 0, 1000)) / 1000.0));
     rst_n = 1;
     wait (core_state == LIVE && cfg_state == LIVE);
     read_lanes();
@@ -1347,6 +1602,8 @@ module mctf_tb;
       "fetch": test_fetch();
       "resets": test_resets();
       "regs": test_regs();
+      "framing": test_framing();
+      "pacing": test_pacing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
