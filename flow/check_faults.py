@@ -112,7 +112,7 @@ TEXT_FAULTS = {
     "unconstrained_endpoint": ("check", "constraints/mctf_func.sdc", "unconstrained endpoints",
                                "port_budget $core_clock 376 filt_*", "port_budget $core_clock 376 filt_ready"),
     "utilization_setting": ("floorplan", "flow/settings.tcl", "starting utilization",
-                            "set core_utilization 0.535", "set core_utilization 0.50"),
+                            "set core_utilization 0.532", "set core_utilization 0.50"),
     "aspect_setting": ("floorplan", "flow/settings.tcl", "is not 1.4:1", "set die_aspect 1.5", "set die_aspect 1.4"),
     "routing_layer_setting": ("floorplan", "flow/settings.tcl", "max_routing_layer is M8",
                               "set max_routing_layer M7", "set max_routing_layer M8"),

@@ -7,7 +7,7 @@ OPENROAD ?= openroad -exit -no_init -threads 8
 OPENROAD_PYTHON ?= openroad -python -exit -threads 8
 # Detailed routing and the routed ECOs scale with threads; the count is pinned, since runs repeat exactly only
 # at a fixed count
-OPENROAD_ROUTE ?= openroad -exit -no_init -threads 12
+OPENROAD_ROUTE ?= openroad -exit -no_init -threads 14
 YOSYS ?= yosys
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff

@@ -33,8 +33,8 @@ set synth_period_ps 941
 set plain_flop_modules {mctf_sync mctf_reset_sync}
 
 # Floorplan
-# 53.5% keeps the die within the outline that was frozen with the RTL (Specification, Floorplan)
-set core_utilization 0.535
+# At 53% the netlist rounds up to a die over the outline that was frozen with the RTL (Specification, Floorplan)
+set core_utilization 0.532
 set die_aspect 1.5
 # The left margin is a whole number of M7 pitches, the bottom one a multiple of both the row height and the
 # SRAM pins' M4 pitch, and so is the top one, since the die is a whole number of rows high. The right margin
