@@ -232,6 +232,10 @@ transferred to the first cycle in which the first filtered row is valid.
      - 13
      - 14
 
+The testbench measures 13 cycles at 16 lanes (``workload``, ``FIGURE
+latency_cycles``) and at most 14 at 8 lanes (``pacing`` in the 8-lane build,
+with current rows offered in every cycle after a held-back row).
+
 Clocks and resets
 -----------------
 
@@ -340,13 +344,15 @@ other does so once, through a lockup latch.
 Floorplan
 ---------
 
-The die is 1.5 times as wide as it is tall, and the core inside it starts at 53%
+The die is 1.5 times as wide as it is tall, and the core inside it starts at 53.2%
 utilization, counting the standard cells of the synthesized netlist with every
 flop at its scan flop's area, plus the macros. The core keeps a margin of
 2.176 um (34 M7 pitches) on the left and 2.16 um (8 rows) at the bottom and top,
 and the right margin takes the rest of the die's width after the core is rounded
 to whole sites. The die is rounded down to whole rows, so utilization starts at
-53% or up to 0.3 points above it.
+53.2% or up to 0.3 points above it. At 53% the netlist below would round up to
+407 rows and a die of 18,113.7 um2, over the outline of 18,100 um2 that was
+frozen with the RTL, so the target is 53.2%.
 
 .. list-table::
    :header-rows: 1
@@ -355,15 +361,17 @@ to whole sites. The die is rounded down to whole rows, so utilization starts at
    * - Step
      - Size
    * - Standard cells with scan flops, and macros
-     - 6,211.1 + 2,762.1 um2
-   * - Core needed at 53%
-     - 16,930.7 um2
+     - 6,228.8 + 2,762.1 um2
+   * - Core needed at 53.2%
+     - 16,900.2 um2
    * - Die height at 1.5:1 around that core
-     - 109.854 um, rounded down to 406 rows: 109.620 um
+     - 109.758 um, rounded down to 406 rows: 109.620 um
    * - Die
      - 164.430 x 109.620 um (18,024.8 um2)
    * - Core
-     - 390 rows by 2,964 sites: 160.056 x 105.300 um, 53.24% utilization The window SRAMs stand against the north edge
+     - 390 rows by 2,964 sites: 160.056 x 105.300 um, 53.35% utilization
+
+The window SRAMs stand against the north edge
 in the west half as two facing pairs, with the fetch pins above them. The
 blend-buffer SRAMs stand against the north edge in the east half, and the
 statistics SRAMs against the south edge near the east corner. Current rows and
