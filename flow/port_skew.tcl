@@ -6,7 +6,9 @@
 # routed. Here, with extracted parasitics, each port register farther than the trigger from the mean moves its
 # clock pin to a nearby leaf net of the same branch (the same clock gate, or none) whose registers arrive within
 # the target of the mean, or, where none is near, to the net into its own leaf buffer if that arrives within the
-# target. Timing repair follows, and the route after the ECO wires both nets again.
+# target. An early register with neither gets a later clock instead: its leaf net's early port registers move
+# behind a copy of the leaf's own buffer, placed among them. Timing repair follows, and the route after the ECO
+# wires every changed net again.
 
 # The clock gate that a clock net hangs under, or the clock port at its root
 proc clock_branch {net} {
@@ -75,6 +77,7 @@ proc trim_port_skew {clock port_registers trigger_ps target_ps max_distance_um m
 
     set changed {}
     set moved 0
+    set early {}
     dict for {register entry} $register_net {
         lassign $entry iterm net offset
         if {![dict exists $port_registers $register] || abs($offset) <= $trigger_ps} continue
@@ -113,6 +116,7 @@ proc trim_port_skew {clock port_registers trigger_ps target_ps max_distance_um m
         if {$best eq ""} {
             puts [format "port skew trim: %s at %+.1f ps, no leaf net of its branch (%s) within %.0f um" \
                 $register $offset $branch $max_distance_um]
+            if {$offset < 0} { dict lappend early [$net getName] $iterm }
             continue
         }
         lassign [dict get $leaves $best] leaf_net leaf_branch centre leaf_offset loads
@@ -125,6 +129,37 @@ proc trim_port_skew {clock port_registers trigger_ps target_ps max_distance_um m
         puts [format "port skew trim: %s at %+.1f ps moved from %s to %s (%+.1f ps, %.1f um)" $register $offset \
             [$net getName] $best $leaf_offset [expr {double($best_distance) / $dbu}]]
     }
-    puts "port skew trim: $moved registers moved"
+
+    # Early registers left over: a copy of their leaf buffer in front of them
+    set delayed 0
+    dict for {net_name iterms} $early {
+        set net [$block findNet $net_name]
+        set leaf_buffer [[$net getFirstOutput] getInst]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [inst_centre [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name port_skew_delay_$delayed
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+        dict set changed $net_name $net
+        dict set changed ${name}_net $buffer_net
+        incr delayed
+        puts [format "port skew trim: %d early registers of %s behind %s (%s)" [llength $iterms] $net_name $name \
+            [[$leaf_buffer getMaster] getName]]
+    }
+    puts "port skew trim: $moved registers moved, $delayed leaf buffers copied for early registers"
     return [dict values $changed]
 }
