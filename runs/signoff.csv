@@ -5,16 +5,16 @@ mctf,bench_latency_cycles,13
 mctf,bench_traffic_from_ns,2803.7
 mctf,bench_traffic_to_ns,10897.2
 mctf,block_cycles_at_16_lanes,17
-mctf,cell_area_um2,7127.67
+mctf,cell_area_um2,7171.86
 mctf,core_area_um2,16848.2
 mctf,die_area_um2,18024.8
 mctf,excepted_endpoints,1508
 mctf,exceptions,11
-mctf,hold_slack_ns,0.00806
+mctf,hold_slack_ns,0.008811
 mctf,max_delays_ns,0.941
 mctf,period_ns,0.941
-mctf,power_mw,87.4203
-mctf,setup_slack_ns,0.008147
-mctf,synth_cells,46175
-mctf,timed_endpoints,25995
-mctf,wire_length_um,319050
+mctf,power_mw,87.7878
+mctf,setup_slack_ns,0.011457
+mctf,synth_cells,46212
+mctf,timed_endpoints,26115
+mctf,wire_length_um,278111
