@@ -3,9 +3,11 @@ Ivanhoe-MCTF integration notes
 
 ``mctf`` is a flat hard macro. ``make views`` writes its hand-off set into
 ``build/views`` from the final database, and this page gives the top level what
-it needs to place, power, clock and time it. Figures are from run 10
-(``runs/run10_clean.rst``), whose ``signoff`` run at commit ``8dd753c`` ended
-``SIGNOFF PASS``.
+it needs to place, power, clock and time it. Figures are from run 12
+(``runs/run12_clean.rst``) at commit ``b789781``, whose ``signoff`` run passed
+every check but ``electrical``: 22 loads of one net read up to 327.4 ps against
+the 320 ps slew limit at FF. The comparison of the Liberty models with the block
+is from run 10's views, at the RTL before its last repairs.
 
 .. list-table::
    :header-rows: 1
@@ -86,13 +88,13 @@ tracks, VDD and VSS alternating. The top connects them from its M8 straps with
 vias at every crossing. The block's static IR drop is computed with the supply
 fed only at those crossings, for horizontal M8 straps with a VDD and VSS pair
 every 10.8 um, VDD at 2.7 + 10.8k um and VSS at 8.1 + 10.8k um from the die's
-lower edge, so the top must provide that pitch or a finer one. In run 10 the drop
-is 2.18% (15.3 mV) on the worse rail (VDD; VSS 1.19%), against the block's share of 3% per rail.
+lower edge, so the top must provide that pitch or a finer one. In run 12 the drop
+is 2.17% (15.2 mV) on the worse rail (VDD; VSS 1.19%), against the block's share of 3% per rail.
 Any drop in the top's own grid comes on top of it.
 
-At TT with routed parasitics the standard cells draw 21.31 mW in the workload
-run, 5.35 mW (25.1%) one block in eight and 2.88 mW (13.5%) idle, and the SRAMs
-about 52.8 mW in each (``power/mctf_power.txt`` of run 10's views).
+At TT with routed parasitics the standard cells draw 21.70 mW in the workload
+run, 5.64 mW (26.0%) one block in eight and 3.16 mW (14.6%) idle, and the SRAMs
+about 52.8 mW in each (``power/mctf_power.txt`` of run 12's views).
 
 Clocks
 ------
@@ -115,40 +117,39 @@ parasitics and 5% OCV:
      - Spread (ps)
    * - ``clk``
      - SS
-     - 293.1
-     - 259.2 to 333.6
-     - 74.4
+     - 298.9
+     - 247.9 to 350.4
+     - 102.5
    * - ``clk``
      - TT
-     - 220.5
+     - 225.2
      -
      -
    * - ``clk``
      - FF
-     - 179.4
-     - 157.3 to 210.5
-     - 53.2
+     - 183.8
+     - 153.3 to 225.7
+     - 72.5
    * - ``cfg_clk``
      - SS
-     - 322.3
-     - 313.3 to 325.0
-     - 11.8
+     - 321.5
+     - 312.5 to 323.9
+     - 11.4
    * - ``cfg_clk``
      - TT
-     - 238.1
+     - 237.5
      -
      -
    * - ``cfg_clk``
      - FF
-     - 189.0
-     - 185.4 to 190.7
-     - 5.3
+     - 188.4
+     - 184.4 to 190.0
+     - 5.6
 
 The top's tree must deliver ``clk`` and ``cfg_clk`` to the macro's pins at the
 latency of the neighbouring logic, so that the port budgets below hold. Both
-SDCs limit the transition at every pin of the block's trees to 90 ps; in run 10
-the worst pin reads 80.0 ps at SS, 77.0 ps at TT and 79.2 ps at FF
-(``make check-clock-slew``). The SS and FF
+SDCs limit the transition at every pin of the block's trees to 90 ps; in run 12
+the worst pin reads 84.1 ps (``clkcopy_21/A``, func SS; ``make check-clock-slew``). The SS and FF
 figures above are the flow's report of the final database; TT is the mean that
 ``signoff`` measured.
 
@@ -167,8 +168,8 @@ by its earliest; their input setup and hold constraints are the same. A top
 level reads the first for the maximum analysis and the second for the minimum
 one (in OpenSTA, ``read_liberty -max mctf_slow.lib`` and ``read_liberty -min
 mctf_slow_min.lib``); with the first alone, hold at the outputs is optimistic, by
-up to 268 ps (``desc_ready`` at SS in run 10: latest 715.0 ps, earliest 446.5 ps
-from the clock pin). The arcs hold the block's 5% OCV derates
+up to about 300 ps (``desc_*`` at SS in run 12: latest 722.3 ps, earliest
+426.3 ps from the clock pin). The arcs hold the block's 5% OCV derates
 already, so the top sets the macro cell's derates to 1.0
 (``set_timing_derate -early 1.0 -cell_delay`` and ``-late 1.0`` on the cell),
 and they start from a sharp clock edge at the macro's clock pin.
@@ -185,7 +186,7 @@ nominal.
 
 The models give these worst figures for each group of ports, from the clock
 pin and at a 5 fF load for outputs (``port_timing.txt`` in the views, written
-by ``scripts/liberty_ports.py``), from run 10's views:
+by ``scripts/liberty_ports.py``), from run 12's views:
 
 .. list-table::
    :header-rows: 1
@@ -199,40 +200,40 @@ by ``scripts/liberty_ports.py``), from run 10's views:
      - Clock to output, earliest, SS / TT / FF (ps)
    * - ``cur_*``
      - 470
-     - 20.4 / -6.4 / -19.8
-     - 217.5 / 163.6 / 134.7
-     - 596.9 / 440.3 / 352.2
-     - 486.8 / 354.7 / 279.2
+     - 16.1 / -15.1 / -31.1
+     - 185.6 / 147.3 / 132.8
+     - 588.0 / 434.0 / 347.5
+     - 455.5 / 339.2 / 273.2
    * - ``desc_*``
      - 376
-     - 109.0 / 51.9 / 19.7
-     - 183.4 / 146.2 / 128.1
-     - 715.0 / 523.5 / 421.3
-     - 443.5 / 328.3 / 261.7
+     - 79.1 / 30.8 / 4.5
+     - 190.2 / 156.6 / 141.1
+     - 722.3 / 541.0 / 441.6
+     - 426.3 / 320.5 / 259.8
    * - ``fetch_*``
      - 518
-     - 73.2 / 51.5 / 40.5
-     - 199.8 / 154.9 / 134.4
-     - 662.3 / 492.9 / 394.1
-     - 504.0 / 380.1 / 309.2
+     - 40.2 / 7.1 / -9.6
+     - 211.2 / 161.6 / 136.5
+     - 565.6 / 419.5 / 338.0
+     - 427.4 / 320.5 / 258.2
    * - ``filt_*``
      - 376
-     - 150.3 / 108.3 / 87.6
-     - 179.9 / 145.7 / 130.1
-     - 635.5 / 475.6 / 384.9
-     - 322.2 / 239.3 / 191.8
+     - 108.7 / 57.9 / 35.1
+     - 178.7 / 147.6 / 132.6
+     - 708.7 / 517.9 / 411.8
+     - 350.3 / 259.7 / 208.1
    * - ``stat_*``
      - 423
-     - 163.1 / 117.1 / 96.9
-     - 162.4 / 130.8 / 116.5
-     - 637.4 / 477.0 / 386.3
-     - 392.2 / 291.2 / 232.4
+     - 120.6 / 83.7 / 67.2
+     - 172.1 / 139.1 / 125.0
+     - 636.2 / 468.0 / 375.2
+     - 389.0 / 288.5 / 230.0
    * - ``reg_*`` (``cfg_clk``)
      - 2,250
-     - -91.1 / -80.4 / -70.6
-     - 255.1 / 189.7 / 154.2
-     - 509.6 / 369.6 / 289.0
-     - 395.6 / 288.8 / 226.7
+     - -81.9 / -74.1 / -65.6
+     - 251.5 / 187.1 / 152.5
+     - 505.0 / 366.1 / 286.4
+     - 393.1 / 286.9 / 225.2
 
 ``make check-view-models`` compares, at each corner, the slack through the ports
 with the least setup and the least hold slack of each kind and clock, in
@@ -311,7 +312,7 @@ and the flow writes the chains, their lengths and inversion parity into
 ``build/flow/scan_chains.txt``. Chain 7 passes from ``clk`` flops to ``cfg_clk``
 flops once, through a lockup latch. The reset and cross-clock synchronizers are
 not on the chains. The tester drives ``clk`` and ``cfg_clk`` in phase, and the
-``cfg_clk`` root is delayed after the tree, by seven BUFx4 cells in run 10, to
+``cfg_clk`` root is delayed after the tree, by seven BUFx4 cells in run 12, to
 within 15 ps of the mean latency of ``clk`` at the clock-tree stage, so that
 paths between them meet hold. At the final layout the ``cfg_clk`` mean is
 322.3 ps against 293.1 ps for ``clk`` at SS, and shift hold is met by 8.1 ps

@@ -205,3 +205,29 @@ clocks are ideal.
      - 0
      - 0 router, 0 deck
      - 7,127.7 (sign-off count)
+   * - 11
+     - placement and clock tree at ``7ca8541`` (``runs/run11_rtl_repairs.rst``)
+     - -256.6 (clock tree)
+     - -33,694.1
+     - +11.2 (SS)
+     -
+     - not run
+     - 7,311.5 (flow)
+   * - 11
+     - clock tree to the routed ECO at ``5b4394d``, stopped on port skew
+     - -1.7 (global route)
+     - -1.7
+     - +10.0 (FF)
+     - 0
+     - 0 router
+     - 7,248.1 (flow, global route)
+   * - 12
+     - whole run from an empty build folder at ``b789781``
+       (``runs/run12_clean.rst``); ``SIGNOFF FAIL`` on ``electrical`` alone
+       (slew at FF, 22 pins, pending)
+     - +11.457 (sign-off)
+     - 0
+     - +8.811 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,171.9 (sign-off count)

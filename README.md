@@ -5,10 +5,10 @@ transcoding chip. It filters each 16 x 16 block of 8-bit samples against a
 bilinear quarter-sample prediction from the previous filtered picture, with a
 blend weight chosen from the block's energy and quantizer, and its output is
 bit-exact with the reference model in `model/`. It is hardened as one flat
-ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and 50,944 placed
-standard cells (46,175 at synthesis) at 16 lanes.
+ASAP7 macro, `mctf`, at 1.0625 GHz with ten SRAM macros and 51,281 placed
+standard cells (46,212 at synthesis) at 16 lanes.
 
-![mctf floorplan of run 10, placed cells by unit](runs/floorplan_units_run10.png)
+![mctf floorplan of run 12, placed cells by unit](runs/floorplan_units_run12.png)
 
 Current rows and descriptors enter on the west edge. The window SRAMs in the
 north-west hold the reference picture, with the fetch port above them. Motion
@@ -23,79 +23,71 @@ the run records in `runs/`.
 
 ## Status
 
-Release 1.0 is not released yet. Run 10's build is signed off, but the issue's
-one `make signoff` from an empty build folder at the release commit has not
-been run. Run 10 (`runs/run10_clean.rst`) is two makes:
+The block is not signed off. Its figures come from run 12 (`runs/run12_clean.rst`):
+one `make -k -j3 signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+`b789781` with an empty build folder (2 h 30 min). That commit holds the RTL
+repairs of the row width, the late `fetch_last` and the 8-lane pacing, and
+their tests. Its `signoff` run ended `SIGNOFF FAIL mctf: 26 passed; failed:
+electrical`:
 
-* One `make -k -j3 signoff` from an empty build folder at commit `d7976be`
-  (4 h 16 min). Its routed ECO left -17.6 ps setup at SS, so it was stopped
-  during its `signoff` run.
-* One `make -k -j3 signoff` at `8dd753c` in the same build folder (32 min). It
-  kept every stage up to the ECO route, whose inputs had not changed. It ran
-  the new Vt ECO (`flow/eco_vt.tcl`: five cells swapped to SLVT, no wire
-  changed), fill, views, `signoff` and the own checks.
+* 22 pins of one net (`net5736`, a BUFx10 with 99 loads) read up to 327.4 ps
+  against the 320 ps slew limit at FF, in both modes. They read 310.4 ps at SS.
+  The net's wires from the routed ECO's whole-block route left it over, after
+  the ECO had found no violation. Both rows are in `signoff/pending`.
 
-Results on that build:
-
-* Its `signoff` run ended `SIGNOFF PASS mctf: 27 passed`.
-* `signoff run signoff/mctf.toml --release`, from the checkout at `2249f56`
-  (`8dd753c` and the run's `runs/signoff.csv`), ended `SIGNOFF PASS mctf: 29
-  passed`, `lock` and `record` included.
-* Every own check passed, and `make own-check-faults` caught 15 of 15 planted
-  faults.
-* `make check-view-models` passed: the Liberty models lie within 3.7 ps of
-  the block over 192 figures.
-
-`signoff/pending` is empty.
+Every other `signoff` check passed, every own check passed, and `make
+own-check-faults` caught 15 of 15 planted faults. Release 1.0 is not released:
+the slew miss needs a buffer on that net and another route.
 
 Open:
 
-* The Vt ECO stage has not yet run in a make from an empty build folder. One
-  `make signoff` from an empty build folder at the release commit is what
-  remains before 1.0.
+* The slew miss above.
 * The Liberty models rest on `write_timing_model`'s nominal tables, moved to
   the block's derated figures at the SDC's 5 fF load. Their clock
-  insertion-delay arcs stay nominal.
+  insertion-delay arcs stay nominal. `make check-view-models` and the port
+  timing in the integration notes are from run 10's views.
 * Figures through the SRAMs rest on their typical-only models (integration
   notes, Estimates).
 
-Runs 6 to 9 are in `runs/`. Run 9's sign-off missed setup by 0.133 ps, and its
-Liberty models were optimistic by up to 194.2 ps. Run 10's build closes both.
+Runs 6 to 12 are in `runs/`. Run 10's build at the RTL before the repairs was
+signed off (`SIGNOFF PASS`, and `--release` PASS at `2249f56`). Run 11 is the
+starts that found the die over the outline, the stragglers of global placement
+and the early port registers after the route.
 
 ## Targets and results
 
-Figures of run 10 (`runs/run10_clean.rst`), from its `signoff` run at commit
-`8dd753c` and its own checks, unless another run is named.
+Figures of run 12 (`runs/run12_clean.rst`), from its `signoff` run at commit
+`b789781` and its own checks, unless another run is named.
 
-| Target | Limit | Run 10 | Check |
+| Target | Limit | Run 12 | Check |
 |---|---|---|---|
 | Block time at 16 lanes (`bench_block_cycles`) | at most 17 cycles | 17.00 | testbench `workload` |
-| Latency, last current row to first filtered row | at most 15 cycles | 13 | testbench `workload` |
+| Latency, last current row to first filtered row | at most 15 cycles | 13 at 16 lanes; at most 14 at 8 lanes | testbench `workload`; `pacing` in `make bench-lanes8` |
 | Lanes | 8 to 16 | 16 | `mctf_pkg` |
-| Cells | about 52,000 (limit 1.5 x 104,000) | 46,175 at synthesis, 50,944 placed (taps and fill aside) | signoff |
-| Starting utilization | 53% | 53.24% | floorplan check |
+| Cells | about 52,000 (limit 1.5 x 104,000) | 46,212 at synthesis, 51,281 placed (taps and fill aside) | signoff |
+| Starting utilization | 53.2% (53% would put the die over the outline) | 53.35% | floorplan check |
 | Outline | 1.5:1, wider than tall; die at most 18,100 um2 | die 164.430 x 109.620 um (1.5000:1, 18,024.8 um2), core 160.056 x 105.300 um (floorplan report) | signoff `goals` |
-| Setup at SS, functional | no violation | met: +8.1 ps at SS, +115.3 ps at TT, +166.7 ps at FF | signoff `slack` |
-| Hold, functional | no violation | met: +8.1 ps at FF, +24.8 ps at SS | signoff `slack` |
-| Hold in shift mode | no violation | met: +8.1 ps at FF | signoff `slack` |
-| Detailed route | no violation | 0 (ECO route of the whole block, 99.6 min on 12 threads) | flow |
-| DRC, LVS, antennas | clean | DRC 0 (13,836 markers in rules that stock blocks break too), LVS by connectivity passes, no antenna rule in the kit | signoff |
-| Slew, capacitance | Liberty limits | met at every pin, worst 309 ps against 320 ps and 17.8 fF against 23.04 fF | signoff `electrical` |
-| Clock slew at clock pins | at most 60 ps at TT | 53.3 ps | signoff `clocks` |
-| Clock-tree slew, every pin | at most 90 ps, every corner | 80.0 ps at SS, 77.0 ps at TT, 79.2 ps at FF | `make check-clock-slew` |
-| Port skew, clk | at most 47.05 ps | 34.0 ps at SS | signoff `clocks` |
-| Static IR drop | 3% | 2.18% (15.3 mV) on VDD, 1.19% on VSS, at the top's M8 crossings | signoff `ir` |
-| SLVT share | at most 32% of cells | 817 of 50,944 (1.60%) | `make check-vt` |
-| Flops behind clock gates | at least 90% | 94.40% (5,648 of 5,983) | `make check-gating` |
-| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 13.5% and 25.1% of 21.31 mW (TT, routed parasitics) | `make check-power` |
+| Setup at SS, functional | no violation | met: +11.5 ps at SS, +154.8 ps at TT, +213.6 ps at FF | signoff `slack` |
+| Hold, functional | no violation | met: +8.8 ps at FF, +21.0 ps at SS | signoff `slack` |
+| Hold in shift mode | no violation | met: +8.8 ps at FF | signoff `slack` |
+| Detailed route | no violation | 0 (ECO route of the whole block, 46 min on 14 threads) | flow |
+| DRC, LVS, antennas | clean | DRC 0 (13,052 markers in rules that stock blocks break too), LVS by connectivity passes, no antenna rule in the kit | signoff |
+| Slew, capacitance | Liberty limits | **missed**: slew 327.4 ps against 320 ps at FF on 22 loads of `net5736` (310.4 ps at SS); load 15.7 fF against 23.04 fF | signoff `electrical` (pending) |
+| Clock slew at clock pins | at most 60 ps at TT | 34.2 ps | signoff `clocks` |
+| Clock-tree slew, every pin | at most 90 ps, every corner | 84.1 ps at worst (func SS) | `make check-clock-slew` |
+| Port skew, clk | at most 47.05 ps | 38.4 ps at SS | signoff `clocks` |
+| Static IR drop | 3% | 2.17% (15.2 mV) on VDD, 1.19% on VSS, at the top's M8 crossings | signoff `ir` |
+| SLVT share | at most 32% of cells | 433 of 51,281 (0.84%) | `make check-vt` |
+| Flops behind clock gates | at least 90% | 93.93% (5,648 of 6,013) | `make check-gating` |
+| Idle and one-in-eight standard-cell power | at most 15% and 30% of full load | 14.6% and 26.0% of 21.70 mW (TT, routed parasitics) | `make check-power` |
 | Multiplier and squarer operand toggles, idle | none | 0 | `make check-idle-toggles` |
-| Scan shift | all eight chains | 747 x 5 and 746 x 3 flops shift through | `make check-scan` |
+| Scan shift | all eight chains | 751 x 3 and 750 x 5 flops shift through | `make check-scan` |
 | Mutants | 26 of 30, 14 of 20 in control | 96.7%, 95.0% in control (survivors in `doc/verification.rst`) | signoff `mutants` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff `coverage` |
 
 Setup repair may use SLVT cells (`repair_setup` in `flow/backend_load.tcl`);
 every other step is barred from them. The routed ECO (`make flow-eco`) repairs
-the functional mode (port-skew trim, slew and capacitance against the Liberty limits, setup, then hold) and then the shift mode (hold) on the routed database, each with
+the functional mode (port-skew trim, slew and capacitance against the Liberty limits, setup, then hold; the trim moves a port register that arrives too far from the mean to a leaf net of its branch nearer the mean, or puts an early one behind a copy of its leaf buffer) and then the shift mode (hold) on the routed database, each with
 parasitics from a separate extraction session, then routes the whole block again
 from the guides, since the router's keep-the-wires ECO mode stopped on DRT-1231
 at pins of untouched nets (run 5 and run 6 records). When both repair sessions
@@ -117,18 +109,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: model unit tests, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make check` | The test command: model unit tests, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, and the bench's `pacing` and `workload` runs on an 8-lane build (`make bench-lanes8`) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make flow-place` | Synthesis, floorplan, scan swap and placement into `build/flow` |
 | `make flow-global-route` | The clock tree and global route after placement |
-| `make flow-route` | Detailed route (pinned at 12 threads; 68 minutes in run 3) |
-| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, slew and capacitance repair against the Liberty limits, setup and hold repair in the functional mode, hold repair in the shift mode, and a detailed route of the whole block from the guides (95 minutes in run 10) unless neither session changed a net; then setup by Vt swaps alone with the routed ECO's extracted parasitics, with no wire change |
+| `make flow-route` | Detailed route (pinned at 14 threads) |
+| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, slew and capacitance repair against the Liberty limits, setup and hold repair in the functional mode, hold repair in the shift mode, and a detailed route of the whole block from the guides (46 minutes in run 12) unless neither session changed a net; then setup by Vt swaps alone with the routed ECO's extracted parasitics, with no wire change |
 | `make flow-reports` | Timing reports of the final database in both modes with extracted parasitics, and the congestion map of the global route, in `build/flow/reports` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF abstract with the reserved M7 tracks open, netlist, SPEF and two Liberty models for each corner (`mctf_CORNER.lib` with the latest clock-to-output paths, `mctf_CORNER_min.lib` with the earliest, both with the block's OCV derates: `flow/model_ports.tcl` and `flow/timing_model.py` move `write_timing_model`'s nominal figures to the block's), each corner in a session of its own, and stand-alone SDCs `mctf_MODE_CORNER.sdc` of both modes at each corner (`flow/view_sdc.tcl`: plain SDC, port budgets as numbers with the block's clock latency at that corner), each passing `make check-view-sdc`; `make -j8 views` runs the sessions side by side |
 | `make check-view-sdc` | Each view SDC is plain SDC, reads without a message in a fresh `sta` session with the views alone, and constrains every port as the project's SDC does at sign-off, down to each port's slack with the corner's SPEF (`flow/check_view_sdc.py`); `make check-view-sdc-faults` requires it to fail on the cases in `tests/cases/views` |
 | `make check-view-models` | The Liberty models against the block's own timing at each corner, with the view SDC (no driving cell on the clock ports, `flow/model_sdc.tcl`), at the ports with the least setup and hold slack; table in `build/flow/reports/view_models.txt`, fails beyond `MODEL_TOLERANCE_PS` (10 ps) |
 | `make own-checks` | The project's own checks on the final database: scan shift, four-state reset, power ratios, idle operand toggles, SLVT share, clock gating, clock-tree slew at each mode and corner, IR source points, the two arithmetic proofs and the reset synchronizer proof |
 | `make own-check-faults` | Plants a fault for each own check in a copy of its input and requires the check to fail |
-| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; 4 h 33 min from an empty build folder in run 9 (`make -k -j3 signoff`); the Vt ECO stage came after. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; 2 h 30 min from an empty build folder in run 12 (`make -k -j3 signoff`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout.
