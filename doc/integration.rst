@@ -6,8 +6,7 @@ Ivanhoe-MCTF integration notes
 it needs to place, power, clock and time it. Figures are from run 12
 (``runs/run12_clean.rst``) at commit ``b789781``, whose ``signoff`` run passed
 every check but ``electrical``: 22 loads of one net read up to 327.4 ps against
-the 320 ps slew limit at FF. The comparison of the Liberty models with the block
-is from run 10's views, at the RTL before its last repairs.
+the 320 ps slew limit at FF.
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +242,10 @@ driving cell off the clock ports, since the models start from a sharp edge; the
 block's sign-off drives them through a BUFx4, which makes its clock about
 25 ps later at SS (15 ps in the driving cell and a slower edge into the first
 buffer, read on run 9's database). ``make check-view-models`` passed on run
-10's views. The largest difference over 192 figures is 3.7 ps
-(``build/flow/reports/view_models.txt``). A positive figure means the model
-reads more slack than the block:
+12's views, with the largest difference over 192 figures at 4.2 ps
+(``build/flow/reports/view_models.txt``). The ranges below are from run 10's
+views, where the largest difference was 3.7 ps. A positive figure means the
+model reads more slack than the block:
 
 .. list-table::
    :header-rows: 1

@@ -44,8 +44,8 @@ Open:
 * The slew miss above.
 * The Liberty models rest on `write_timing_model`'s nominal tables, moved to
   the block's derated figures at the SDC's 5 fF load. Their clock
-  insertion-delay arcs stay nominal. `make check-view-models` and the port
-  timing in the integration notes are from run 10's views.
+  insertion-delay arcs stay nominal. `make check-view-models` passed on run
+  12's views (largest difference 4.2 ps over 192 figures).
 * Figures through the SRAMs rest on their typical-only models (integration
   notes, Estimates).
 
