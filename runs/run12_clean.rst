@@ -221,8 +221,10 @@ Pictures and release
 ``runs/final_run12.png`` (filled layout), from ``make flow-unit-image
 flow-image`` on this build after the run. ``signoff run signoff/mctf.toml
 --release`` was started on this build from a checkout at ``827aaf1`` (this
-run's ``runs/signoff.csv`` and the pending list) beside the lock folder; see
-the README for its verdict.
+run's ``runs/signoff.csv`` and the pending list) beside the lock folder. It
+ended ``SIGNOFF FAIL mctf (not signed off): 28 passed; failed: electrical``,
+since a release takes no pending row. ``lock`` passed (2 of 2 items) and
+``record`` passed (21 of 21 figures within 2% of ``runs/signoff.csv``).
 
 Noticed and left alone
 ----------------------

@@ -36,8 +36,11 @@ electrical`:
   the ECO had found no violation. Both rows are in `signoff/pending`.
 
 Every other `signoff` check passed, every own check passed, and `make
-own-check-faults` caught 15 of 15 planted faults. Release 1.0 is not released:
-the slew miss needs a buffer on that net and another route.
+own-check-faults` caught 15 of 15 planted faults. `signoff run
+signoff/mctf.toml --release` on that build, from commit `827aaf1` (the run's
+`runs/signoff.csv` and the pending list), ended `SIGNOFF FAIL: 28 passed;
+failed: electrical`, with `lock` and `record` passing. Release 1.0 is not
+released: the slew miss needs a buffer on that net and another route.
 
 Open:
 
