@@ -95,15 +95,28 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/stamps/eco_route
 	$(call run,5_4_eco_route,env ECO_INPUT=5_3_eco_shift.odb ECO_OUTPUT=5_eco.odb $(OPENROAD_ROUTE) flow/eco_route.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_4_eco_route.log
 
-# Setup by Vt swaps alone on the routed ECO's database, with its own extracted parasitics: no wire changes (see
-# flow/eco_vt.tcl). The routed ECO's setup repair times its new nets by wire-load model.
+# Slew and capacitance at both corners on the routed ECO's result, with its own extracted parasitics: a net that
+# is over a limit gets buffers, and only the nets of new and resized cells are routed again (see
+# flow/eco_slew.tcl). A database without violations passes on unchanged.
 $(FLOW_OUT)/objects/5_eco.spef: $(FLOW_OUT)/5_eco.odb flow/extract.tcl
 	@mkdir -p $(@D)
 	$(call run,5_4_eco_extract,env EXTRACT_INPUT=5_eco.odb EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl)
 
-$(eval $(call stamp,eco_vt,$(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/objects/5_eco.spef flow/eco_vt.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
+$(eval $(call stamp,eco_slew,$(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/objects/5_eco.spef flow/eco_slew.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
+$(FLOW_OUT)/5_eco_slew.odb: $(FLOW_OUT)/stamps/eco_slew
+	$(call run,5_5_eco_slew,env ECO_INPUT=5_eco.odb ECO_SPEF=$(FLOW_OUT)/objects/5_eco.spef ECO_OUTPUT=5_eco_slew.odb \
+	    $(OPENROAD_ROUTE) flow/eco_slew.tcl)
+	@grep -E '^ECO' $(FLOW_OUT)/logs/5_5_eco_slew.log
+
+# Setup by Vt swaps alone on that database, with its own extracted parasitics: no wire changes (see
+# flow/eco_vt.tcl). The routed ECO's setup repair times its new nets by wire-load model.
+$(FLOW_OUT)/objects/5_eco_slew.spef: $(FLOW_OUT)/5_eco_slew.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	$(call run,5_5_eco_slew_extract,env EXTRACT_INPUT=5_eco_slew.odb EXTRACT_OUTPUT=$@ $(OPENROAD) flow/extract.tcl)
+
+$(eval $(call stamp,eco_vt,$(FLOW_OUT)/5_eco_slew.odb $(FLOW_OUT)/objects/5_eco_slew.spef flow/eco_vt.tcl $(BACKEND_SETTINGS) $(FUNC_SDC)))
 $(FLOW_OUT)/5_5_eco_vt.odb: $(FLOW_OUT)/stamps/eco_vt
-	$(call run,5_5_eco_vt,env ECO_INPUT=5_eco.odb ECO_SPEF=$(FLOW_OUT)/objects/5_eco.spef ECO_OUTPUT=5_5_eco_vt.odb \
+	$(call run,5_5_eco_vt,env ECO_INPUT=5_eco_slew.odb ECO_SPEF=$(FLOW_OUT)/objects/5_eco_slew.spef ECO_OUTPUT=5_5_eco_vt.odb \
 	    $(OPENROAD) flow/eco_vt.tcl)
 	@grep -E '^ECO' $(FLOW_OUT)/logs/5_5_eco_vt.log
 
@@ -282,5 +295,5 @@ flow-signoff: view-files flow-reports flow-unit-image
 flow-backend-clean:
 	rm -rf $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* $(FLOW_OUT)/objects $(VIEW_DIR) $(VIEW_CHECK_DIR) \
 	    $(FLOW_OUT)/stamps/cts $(FLOW_OUT)/stamps/shift_hold $(FLOW_OUT)/stamps/global_route $(FLOW_OUT)/stamps/route $(FLOW_OUT)/stamps/eco_func $(FLOW_OUT)/stamps/eco_shift \
-	    $(FLOW_OUT)/stamps/eco_route $(FLOW_OUT)/stamps/eco_vt \
+	    $(FLOW_OUT)/stamps/eco_route $(FLOW_OUT)/stamps/eco_slew $(FLOW_OUT)/stamps/eco_vt \
 	    $(FLOW_OUT)/stamps/final
