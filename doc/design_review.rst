@@ -271,6 +271,18 @@ these fixes.
        model of the earliest paths for hold (``flow/timing_model.py``).
      - run 10: ``make check-view-models`` within 3.7 ps over 192
        figures
+   * - 28
+     - The routed ECO judged slew with the first route's parasitics and found
+       no violation; its whole-block route then gave ``net5736`` (a BUFx10 with
+       99 loads) longer wires, and 22 pins read up to 327.4 ps against 320 ps
+       at FF in run 12.
+     - medium
+     - A stage after the ECO route judges slew and capacitance at both corners
+       with the routed result's own extracted parasitics, buffers a net over a
+       limit and routes only the changed nets (``flow/eco_slew.tcl``).
+     - run 13: one BUFx24 in front of 75 of ``net5736``'s loads, two nets
+       routed again; ``electrical`` passed (worst slew 317.3 ps at FF, on a
+       scan-enable pin)
 
 Run 7 passed the sign-off checks that cover rows 15, 17 and 18 (``sdc``,
 ``constrained``, ``exceptions``, ``goals`` and ``rtl``). It did not close row

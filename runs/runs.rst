@@ -231,3 +231,12 @@ clocks are ideal.
      - 0
      - 0 router, 0 deck
      - 7,171.9 (sign-off count)
+   * - 13
+     - slew stage, Vt ECO, final and sign-off at ``4dd8045`` in run 12's build
+       folder (``runs/run13_slew_stage.rst``); ``SIGNOFF PASS``
+     - +5.978 (sign-off)
+     - 0
+     - +8.970 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,172.3 (sign-off count)

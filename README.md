@@ -23,28 +23,25 @@ the run records in `runs/`.
 
 ## Status
 
-The block is not signed off. Its figures come from run 12 (`runs/run12_clean.rst`):
-one `make -k -j3 signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
-`b789781` with an empty build folder (2 h 30 min). That commit holds the RTL
-repairs of the row width, the late `fetch_last` and the 8-lane pacing, and
-their tests. Its `signoff` run ended `SIGNOFF FAIL mctf: 26 passed; failed:
-electrical`:
+The block is not signed off yet: that takes a whole clean run. Run 13
+(`runs/run13_slew_stage.rst`) is `make -k -j3 signoff SIGNOFF_ARGS=--record`
+at commit `4dd8045` in run 12's build folder, where make reused every stage
+up to the routed ECO's route and ran the new slew stage (`flow/eco_slew.tcl`)
+and everything after it. Its `signoff` run ended `SIGNOFF PASS mctf: 27
+passed`, every own check passed, and `make own-check-faults` caught 15 of 15
+planted faults. `signoff/pending` is empty.
 
-* 22 pins of one net (`net5736`, a BUFx10 with 99 loads) read up to 327.4 ps
-  against the 320 ps slew limit at FF, in both modes. They read 310.4 ps at SS.
-  The net's wires from the routed ECO's whole-block route left it over, after
-  the ECO had found no violation. Both rows are in `signoff/pending`.
-
-Every other `signoff` check passed, every own check passed, and `make
-own-check-faults` caught 15 of 15 planted faults. `signoff run
-signoff/mctf.toml --release` on that build, from commit `827aaf1` (the run's
-`runs/signoff.csv` and the pending list), ended `SIGNOFF FAIL: 28 passed;
-failed: electrical`, with `lock` and `record` passing. Release 1.0 is not
-released: the slew miss needs a buffer on that net and another route.
+Run 12 (`runs/run12_clean.rst`), the whole run from an empty build folder at
+`b789781`, had ended `SIGNOFF FAIL` on `electrical` alone: 22 pins of
+`net5736` (a BUFx10 with 99 loads) at up to 327.4 ps against the 320 ps slew
+limit at FF, after the routed ECO's whole-block route. In run 13 the slew
+stage put one BUFx24 in front of 75 of those loads and routed only the two
+changed nets; the worst slew is now 317.3 ps at FF, on a scan-enable pin.
 
 Open:
 
-* The slew miss above.
+* A whole run of `4dd8045` from an empty build folder, and the release run
+  on it.
 * The Liberty models rest on `write_timing_model`'s nominal tables, moved to
   the block's derated figures at the SDC's 5 fF load. Their clock
   insertion-delay arcs stay nominal. `make check-view-models` passed on run
@@ -52,7 +49,7 @@ Open:
 * Figures through the SRAMs rest on their typical-only models (integration
   notes, Estimates).
 
-Runs 6 to 12 are in `runs/`. Run 10's build at the RTL before the repairs was
+Runs 6 to 13 are in `runs/`. Run 10's build at the RTL before the repairs was
 signed off (`SIGNOFF PASS`, and `--release` PASS at `2249f56`). Run 11 is the
 starts that found the die over the outline, the stragglers of global placement
 and the early port registers after the route.
@@ -60,7 +57,9 @@ and the early port registers after the route.
 ## Targets and results
 
 Figures of run 12 (`runs/run12_clean.rst`), from its `signoff` run at commit
-`b789781` and its own checks, unless another run is named.
+`b789781` and its own checks, unless another run is named. Run 13, on the same
+databases up to the routed ECO's route, changes two rows: slew is met (worst
+317.3 ps at FF), and setup at SS is +6.0 ps (`runs/run13_slew_stage.rst`).
 
 | Target | Limit | Run 12 | Check |
 |---|---|---|---|
@@ -94,7 +93,12 @@ the functional mode (port-skew trim, slew and capacitance against the Liberty li
 parasitics from a separate extraction session, then routes the whole block again
 from the guides, since the router's keep-the-wires ECO mode stopped on DRT-1231
 at pins of untouched nets (run 5 and run 6 records). When both repair sessions
-change nothing, the routed database passes on unchanged. Setup repair in that
+change nothing, the routed database passes on unchanged. That route can leave
+a net's wires longer than the ones that the ECO judged, so the next stage
+(`flow/eco_slew.tcl`) reads slew and capacitance at both corners with the
+routed result's own extracted parasitics; a net over a Liberty limit gets
+buffers, and only the nets of new and resized cells are routed again, the
+router keeping every other wire. Setup repair in the routed
 ECO times the nets of the buffers that it adds by wire-load model, so a last
 stage (`flow/eco_vt.tcl`) mends setup on the routed result with its own
 extracted parasitics by Vt swaps alone: an SLVT cell of the kit has its LVT
@@ -117,7 +121,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make flow-place` | Synthesis, floorplan, scan swap and placement into `build/flow` |
 | `make flow-global-route` | The clock tree and global route after placement |
 | `make flow-route` | Detailed route (pinned at 14 threads) |
-| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, slew and capacitance repair against the Liberty limits, setup and hold repair in the functional mode, hold repair in the shift mode, and a detailed route of the whole block from the guides (46 minutes in run 12) unless neither session changed a net; then setup by Vt swaps alone with the routed ECO's extracted parasitics, with no wire change |
+| `make flow-eco` | The routed ECO: parasitics extracted from the routed database, slew and capacitance repair against the Liberty limits, setup and hold repair in the functional mode, hold repair in the shift mode, and a detailed route of the whole block from the guides (46 minutes in run 12) unless neither session changed a net; then slew and capacitance at both corners with the routed result's extracted parasitics, with buffers and a route of only the changed nets where a net is over a limit (40 minutes in run 13); then setup by Vt swaps alone with the routed ECO's extracted parasitics, with no wire change |
 | `make flow-reports` | Timing reports of the final database in both modes with extracted parasitics, and the congestion map of the global route, in `build/flow/reports` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF abstract with the reserved M7 tracks open, netlist, SPEF and two Liberty models for each corner (`mctf_CORNER.lib` with the latest clock-to-output paths, `mctf_CORNER_min.lib` with the earliest, both with the block's OCV derates: `flow/model_ports.tcl` and `flow/timing_model.py` move `write_timing_model`'s nominal figures to the block's), each corner in a session of its own, and stand-alone SDCs `mctf_MODE_CORNER.sdc` of both modes at each corner (`flow/view_sdc.tcl`: plain SDC, port budgets as numbers with the block's clock latency at that corner), each passing `make check-view-sdc`; `make -j8 views` runs the sessions side by side |
 | `make check-view-sdc` | Each view SDC is plain SDC, reads without a message in a fresh `sta` session with the views alone, and constrains every port as the project's SDC does at sign-off, down to each port's slack with the corner's SPEF (`flow/check_view_sdc.py`); `make check-view-sdc-faults` requires it to fail on the cases in `tests/cases/views` |
