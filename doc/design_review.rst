@@ -282,7 +282,7 @@ these fixes.
        limit and routes only the changed nets (``flow/eco_slew.tcl``).
      - run 13: one BUFx24 in front of 75 of ``net5736``'s loads, two nets
        routed again; ``electrical`` passed (worst slew 317.3 ps at FF, on a
-       scan-enable pin)
+       scan-enable pin); run 14, from an empty build folder, the same
 
 Run 7 passed the sign-off checks that cover rows 15, 17 and 18 (``sdc``,
 ``constrained``, ``exceptions``, ``goals`` and ``rtl``). It did not close row

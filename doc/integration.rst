@@ -3,10 +3,9 @@ Ivanhoe-MCTF integration notes
 
 ``mctf`` is a flat hard macro. ``make views`` writes its hand-off set into
 ``build/views`` from the final database, and this page gives the top level what
-it needs to place, power, clock and time it. Figures are from run 12
-(``runs/run12_clean.rst``) at commit ``b789781``, whose ``signoff`` run passed
-every check but ``electrical``: 22 loads of one net read up to 327.4 ps against
-the 320 ps slew limit at FF.
+it needs to place, power, clock and time it. Figures are from run 14
+(``runs/run14_clean.rst``) at commit ``4dd8045``, whose ``signoff`` run ended
+``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -87,13 +86,13 @@ tracks, VDD and VSS alternating. The top connects them from its M8 straps with
 vias at every crossing. The block's static IR drop is computed with the supply
 fed only at those crossings, for horizontal M8 straps with a VDD and VSS pair
 every 10.8 um, VDD at 2.7 + 10.8k um and VSS at 8.1 + 10.8k um from the die's
-lower edge, so the top must provide that pitch or a finer one. In run 12 the drop
+lower edge, so the top must provide that pitch or a finer one. In run 14 the drop
 is 2.17% (15.2 mV) on the worse rail (VDD; VSS 1.19%), against the block's share of 3% per rail.
 Any drop in the top's own grid comes on top of it.
 
 At TT with routed parasitics the standard cells draw 21.70 mW in the workload
 run, 5.64 mW (26.0%) one block in eight and 3.16 mW (14.6%) idle, and the SRAMs
-about 52.8 mW in each (``power/mctf_power.txt`` of run 12's views).
+about 52.8 mW in each (``power/mctf_power.txt`` of run 14's views).
 
 Clocks
 ------
@@ -116,38 +115,38 @@ parasitics and 5% OCV:
      - Spread (ps)
    * - ``clk``
      - SS
-     - 298.9
-     - 247.9 to 350.4
-     - 102.5
+     - 299.2
+     - 248.4 to 350.6
+     - 102.2
    * - ``clk``
      - TT
-     - 225.2
+     - 225.4
      -
      -
    * - ``clk``
      - FF
-     - 183.8
-     - 153.3 to 225.7
-     - 72.5
+     - 183.9
+     - 153.5 to 225.9
+     - 72.4
    * - ``cfg_clk``
      - SS
-     - 321.5
-     - 312.5 to 323.9
-     - 11.4
+     - 322.1
+     - 313.3 to 324.6
+     - 11.3
    * - ``cfg_clk``
      - TT
-     - 237.5
+     - 238.0
      -
      -
    * - ``cfg_clk``
      - FF
-     - 188.4
-     - 184.4 to 190.0
-     - 5.6
+     - 188.8
+     - 185.0 to 190.4
+     - 5.5
 
 The top's tree must deliver ``clk`` and ``cfg_clk`` to the macro's pins at the
 latency of the neighbouring logic, so that the port budgets below hold. Both
-SDCs limit the transition at every pin of the block's trees to 90 ps; in run 12
+SDCs limit the transition at every pin of the block's trees to 90 ps; in run 14
 the worst pin reads 84.1 ps (``clkcopy_21/A``, func SS; ``make check-clock-slew``). The SS and FF
 figures above are the flow's report of the final database; TT is the mean that
 ``signoff`` measured.
@@ -167,8 +166,8 @@ by its earliest; their input setup and hold constraints are the same. A top
 level reads the first for the maximum analysis and the second for the minimum
 one (in OpenSTA, ``read_liberty -max mctf_slow.lib`` and ``read_liberty -min
 mctf_slow_min.lib``); with the first alone, hold at the outputs is optimistic, by
-up to about 300 ps (``desc_*`` at SS in run 12: latest 722.3 ps, earliest
-426.3 ps from the clock pin). The arcs hold the block's 5% OCV derates
+up to about 300 ps (``desc_*`` at SS in run 14: latest 723.0 ps, earliest
+427.0 ps from the clock pin). The arcs hold the block's 5% OCV derates
 already, so the top sets the macro cell's derates to 1.0
 (``set_timing_derate -early 1.0 -cell_delay`` and ``-late 1.0`` on the cell),
 and they start from a sharp clock edge at the macro's clock pin.
@@ -185,7 +184,7 @@ nominal.
 
 The models give these worst figures for each group of ports, from the clock
 pin and at a 5 fF load for outputs (``port_timing.txt`` in the views, written
-by ``scripts/liberty_ports.py``), from run 12's views:
+by ``scripts/liberty_ports.py``), from run 14's views:
 
 .. list-table::
    :header-rows: 1
@@ -199,40 +198,40 @@ by ``scripts/liberty_ports.py``), from run 12's views:
      - Clock to output, earliest, SS / TT / FF (ps)
    * - ``cur_*``
      - 470
-     - 16.1 / -15.1 / -31.1
-     - 185.6 / 147.3 / 132.8
-     - 588.0 / 434.0 / 347.5
-     - 455.5 / 339.2 / 273.2
+     - 15.4 / -15.9 / -31.8
+     - 186.0 / 147.7 / 133.6
+     - 588.7 / 434.8 / 348.3
+     - 456.2 / 340.1 / 274.0
    * - ``desc_*``
      - 376
-     - 79.1 / 30.8 / 4.5
-     - 190.2 / 156.6 / 141.1
-     - 722.3 / 541.0 / 441.6
-     - 426.3 / 320.5 / 259.8
+     - 78.4 / 30.0 / 3.7
+     - 191.0 / 157.4 / 141.9
+     - 723.0 / 541.8 / 442.4
+     - 427.0 / 321.3 / 260.6
    * - ``fetch_*``
      - 518
-     - 40.2 / 7.1 / -9.6
-     - 211.2 / 161.6 / 136.5
-     - 565.6 / 419.5 / 338.0
-     - 427.4 / 320.5 / 258.2
+     - 39.4 / 6.4 / -10.4
+     - 211.5 / 161.9 / 136.8
+     - 566.4 / 420.3 / 338.8
+     - 428.2 / 321.2 / 259.0
    * - ``filt_*``
      - 376
-     - 108.7 / 57.9 / 35.1
-     - 178.7 / 147.6 / 132.6
-     - 708.7 / 517.9 / 411.8
-     - 350.3 / 259.7 / 208.1
+     - 108.0 / 57.3 / 35.3
+     - 179.5 / 148.5 / 133.4
+     - 709.5 / 518.7 / 412.6
+     - 349.9 / 259.3 / 207.7
    * - ``stat_*``
      - 423
-     - 120.6 / 83.7 / 67.2
-     - 172.1 / 139.1 / 125.0
-     - 636.2 / 468.0 / 375.2
-     - 389.0 / 288.5 / 230.0
+     - 121.3 / 84.6 / 68.3
+     - 172.9 / 140.0 / 125.8
+     - 636.9 / 468.7 / 376.0
+     - 389.1 / 288.5 / 229.9
    * - ``reg_*`` (``cfg_clk``)
      - 2,250
-     - -81.9 / -74.1 / -65.6
-     - 251.5 / 187.1 / 152.5
-     - 505.0 / 366.1 / 286.4
-     - 393.1 / 286.9 / 225.2
+     - -82.2 / -74.4 / -65.9
+     - 252.2 / 187.5 / 152.7
+     - 506.1 / 367.0 / 287.2
+     - 393.7 / 287.4 / 225.6
 
 ``make check-view-models`` compares, at each corner, the slack through the ports
 with the least setup and the least hold slack of each kind and clock, in
@@ -242,10 +241,9 @@ driving cell off the clock ports, since the models start from a sharp edge; the
 block's sign-off drives them through a BUFx4, which makes its clock about
 25 ps later at SS (15 ps in the driving cell and a slower edge into the first
 buffer, read on run 9's database). ``make check-view-models`` passed on run
-12's views, with the largest difference over 192 figures at 4.2 ps
-(``build/flow/reports/view_models.txt``). The ranges below are from run 10's
-views, where the largest difference was 3.7 ps. A positive figure means the
-model reads more slack than the block:
+14's views, with the largest difference over 192 figures at 4.2 ps
+(``build/flow/reports/view_models.txt``), and the ranges below are from that
+run. A positive figure means the model reads more slack than the block:
 
 .. list-table::
    :header-rows: 1
@@ -256,21 +254,21 @@ model reads more slack than the block:
      - TT
      - FF
    * - Input to register, setup
-     - +2.2 to +3.7
-     - +1.5 to +2.4
-     - +1.1 to +1.8
+     - +2.2 to +4.1
+     - +1.5 to +2.6
+     - +1.1 to +1.9
    * - Input to register, hold
-     - -3.7 to -1.8
-     - -2.4 to -1.3
-     - -1.8 to -0.9
+     - -4.2 to -1.8
+     - -2.8 to -1.3
+     - -1.9 to -1.0
    * - Register to output, setup
-     - -1.8 to -0.4
-     - -1.2 to -0.3
-     - -0.9 to -0.2
+     - -1.5 to -0.4
+     - -1.4 to -0.3
+     - -1.0 to -0.2
    * - Register to output, hold
-     - +0.4 to +1.8
-     - +0.3 to +1.2
-     - +0.2 to +0.9
+     - +0.4 to +1.5
+     - +0.3 to +1.4
+     - +0.2 to +1.0
 
 The inputs' constraints are scalars, with no input-transition index. So the
 BUFx4 driving cell of the SDC on the data inputs slows the block's paths a
@@ -312,10 +310,10 @@ and the flow writes the chains, their lengths and inversion parity into
 ``build/flow/scan_chains.txt``. Chain 7 passes from ``clk`` flops to ``cfg_clk``
 flops once, through a lockup latch. The reset and cross-clock synchronizers are
 not on the chains. The tester drives ``clk`` and ``cfg_clk`` in phase, and the
-``cfg_clk`` root is delayed after the tree, by seven BUFx4 cells in run 12, to
+``cfg_clk`` root is delayed after the tree, by seven BUFx4 cells in run 14, to
 within 15 ps of the mean latency of ``clk`` at the clock-tree stage, so that
 paths between them meet hold. At the final layout the ``cfg_clk`` mean is
-322.3 ps against 293.1 ps for ``clk`` at SS, and shift hold is met by 8.1 ps
+322.1 ps against 299.2 ps for ``clk`` at SS, and shift hold is met by 9.0 ps
 at FF.
 
 Estimates

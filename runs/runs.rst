@@ -240,3 +240,13 @@ clocks are ideal.
      - 0
      - 0 router, 0 deck
      - 7,172.3 (sign-off count)
+   * - 14
+     - whole run from an empty build folder at ``4dd8045``
+       (``runs/run14_clean.rst``); ``SIGNOFF PASS``, the same databases as
+       runs 12 and 13
+     - +5.978 (sign-off)
+     - 0
+     - +8.970 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 7,172.3 (sign-off count)
