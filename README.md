@@ -131,6 +131,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3 needs only its standard library.
 | `make check-view-models` | The Liberty models against the block's own timing at each corner, with the view SDC (no driving cell on the clock ports, `flow/model_sdc.tcl`), at the ports with the least setup and hold slack; table in `build/flow/reports/view_models.txt`, fails beyond `MODEL_TOLERANCE_PS` (10 ps) |
 | `make own-checks` | The project's own checks on the final database: scan shift, four-state reset, power ratios, idle operand toggles, SLVT share, clock gating, clock-tree slew at each mode and corner, IR source points, the two arithmetic proofs and the reset synchronizer proof |
 | `make own-check-faults` | Plants a fault for each own check in a copy of its input and requires the check to fail |
-| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; 3 h 04 min of work from an empty build folder in run 14 (`make -k -j3 signoff`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Everything to GDS and the hand-off views, the whole `signoff` run, and the project's own checks; 3 h 04 min from an empty build folder in run 14, its first hour beside another run, as two make commands with a pause (`make -k -j3 flow-global-route`, then `make -k -j3 signoff`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout.
